@@ -1,0 +1,62 @@
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+==========  =========  ========  ==================================================
+clock       func       shift     drives
+==========  =========  ========  ==================================================
+``clk``     1.176 ns   10 ns     everything but the ring node and the ring half of
+                                 the configuration crossing
+``ring_clk`` 10 ns     10 ns     ring node, staged and held settings, commit side
+                                 of the crossing
+==========  =========  ========  ==================================================
+
+The two clocks are asynchronous. In scan shift both run at 100 MHz with
+``scan_en`` held at 1. Setup uncertainty is 35 ps and hold uncertainty 8 ps on
+both clocks in both modes, with 5% early and late derates on cells and nets.
+
+Clock gates (``lsd_clock_gate``, one ICGx1 cell each) sit on every chain-table
+entry, the line-buffer capture and window registers, the merge window and the
+queue words. Their test enable is ``scan_en``, so every gated register shifts
+in scan mode. An enable is always computed from short logic ahead of the
+gate. The chain-table grant never drives one, because a clock-gate enable
+must arrive about 100 ps earlier than a flip-flop's data pin.
+
+The SRAM clock pins are taken off the macro branch of the tree and driven from
+the register tree, so that the capture registers beside each macro and the
+macro itself see nearly the same arrival.
+
+Resets
+------
+
+Each reset pin feeds a two-flop synchronizer (``lsd_sync``) in its own domain.
+Both assertion and release are taken on the clock, so every output of the
+domain changes only just after a clock edge, and a neighbour that keeps
+running never sees a valid or ready fall in mid-cycle. The synchronizer's
+output is the domain's reset. It resets every other register of the domain
+synchronously, because ASAP7 scan flip-flops have no asynchronous reset, and
+it gates the domain's valid and ready outputs directly. The synchronizer flops
+are kept off the scan chains.
+
+Crossings
+---------
+
+============================  ==========  ==========  ============================================
+signal                        from        to          scheme
+============================  ==========  ==========  ============================================
+``rst_n``                     pin         clk         two-flop synchronizer
+``ring_rst_n``                pin         ring_clk    two-flop synchronizer
+commit request                ring_clk    clk         two-flop synchronizer, four-phase
+commit acknowledge            clk         ring_clk    two-flop synchronizer, four-phase
+reload request                clk         ring_clk    two-flop synchronizer, level
+held settings (75 bits)       ring_clk    clk         held stable while the request is high,
+                                                      sampled after the synchronized request
+============================  ==========  ==========  ============================================
+
+The held settings are captured by the main domain only in the cycle after its
+synchronized request has risen, and the ring side changes them only when both
+handshakes are idle. Their path is bounded in the constraints to one main
+clock period, so that they settle well within the two-cycle synchronizer
+delay of the request.
