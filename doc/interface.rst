@@ -169,8 +169,9 @@ addr   name         access  reset  contents
 0x0E   MERGE_DY     rw      0x02   MERGE_DY
 =====  ===========  ======  =====  ==================================================
 
-Unused bits of a register read as zero. The held set and its tag reset with
-the ring domain to the staged registers' reset values and tag 0.
+Unused bits of a register read as zero, and CONTROL reads as zero. The held
+set and its tag reset with the ring domain to the staged registers' reset
+values and tag 0.
 
 Settings
 --------
@@ -181,7 +182,10 @@ held set to the main domain. The main domain copies the held set into its
 pending set as soon as it sees the offer and acknowledges at once. The commit
 is complete when the acknowledge has been seen and has fallen again.
 
-While a commit or reload is in progress, STATUS.BUSY is 1. A commit that is
+While a commit or reload is in progress, STATUS.BUSY is 1. BUSY is also 1
+while the ring side waits for an acknowledge left high by a ring reset to
+fall, and during the reload that follows every main-domain reset, power-up
+included. A reload offers the held set again with its tag unchanged. A commit that is
 asked for while BUSY is 1 is deferred (STATUS.DEFERRED is 1) and carried out
 when the handshake in progress has ended, with the staged values as they are
 then. Several commits asked for in that time make one. The ring is never
@@ -210,11 +214,13 @@ event                         outcome
 ============================  ============================================================
 main reset alone              The frame in progress and every queued segment are dropped.
                               ``s_axis_pix_tready`` stays low until the main domain has
-                              asked the ring domain for the held set and received it. The
+                              asked the ring domain for the held set and received it, so
+                              also while the ring domain is in reset. The
                               first item on the segment stream is then an abort trailer.
                               Pixels that follow without ``tuser`` are discarded. The ring
-                              domain keeps working, and a commit in progress completes after
-                              the reset.
+                              domain keeps working. A commit in progress stays BUSY until
+                              the main reset ends, and the reload that follows then fetches
+                              the current held set.
 ring reset alone              The staged registers, the held set and the tag return to their
                               reset values, and a packet in flight through the block is lost.
                               The main domain keeps running with its applied and pending

@@ -12,15 +12,16 @@ package lsd_pkg;
     logic [3:0]  tag;
   } settings_t;
 
-  localparam settings_t SETTINGS_RESET = '{
-    t_low:      11'd64,
-    t_high:     11'd128,
-    width16:    8'd120,
-    height:     12'd1080,
-    min_length: 13'd16,
-    merge_dx:   8'd2,
-    merge_dy:   8'd2,
-    tag:        4'd0
+  // t_low, t_high, width16, height, min_length, merge_dx, merge_dy, tag
+  localparam settings_t SETTINGS_RESET = {
+    11'd64,
+    11'd128,
+    8'd120,
+    12'd1080,
+    13'd16,
+    8'd2,
+    8'd2,
+    4'd0
   };
 
   // run queue tokens

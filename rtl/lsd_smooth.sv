@@ -1,0 +1,71 @@
+module lsd_smooth (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+
+  input  logic        in_valid,
+  input  logic [7:0]  in_top,
+  input  logic [7:0]  in_middle,
+  input  logic [7:0]  in_bottom,
+  input  logic [11:0] in_x,
+  input  logic [11:0] in_y,
+  input  logic        in_sof,
+  input  logic        in_eof,
+  input  logic        in_last,
+  input  logic        in_malformed,
+
+  output logic        out_valid,
+  output logic [7:0]  out_smooth,
+  output logic [11:0] out_x,
+  output logic [11:0] out_y,
+  output logic        out_sof,
+  output logic        out_eof,
+  output logic        out_last,
+  output logic        out_malformed
+);
+
+  // column sums
+  // the total repeats the new column's terms instead of using column_sum, which maps it to one carry-save tree
+  logic [9:0]  column_sum;
+  logic [9:0]  left_sum;
+  logic [9:0]  centre_sum;
+  logic [11:0] total;
+
+  assign column_sum = {2'b00, in_top} + {1'b0, in_middle, 1'b0} + {2'b00, in_bottom};
+  assign total = {2'b00, left_sum} + {1'b0, centre_sum, 1'b0} + {4'd0, in_top} + {3'd0, in_middle, 1'b0} + {4'd0, in_bottom};
+
+  // window of the two previous column sums
+  logic window_clk;
+
+  lsd_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    left_sum <= centre_sum;
+    centre_sum <= column_sum;
+  end
+
+  // output
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_smooth <= total[11:4];
+    out_x <= in_x;
+    out_y <= in_y;
+    out_sof <= in_sof;
+    out_eof <= in_eof;
+    out_last <= in_last;
+    out_malformed <= in_malformed;
+  end
+
+endmodule
