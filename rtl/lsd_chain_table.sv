@@ -1,0 +1,440 @@
+module lsd_chain_table
+  import lsd_pkg::*;
+#(
+  parameter int ENTRIES = 64
+) (
+  input  logic   clk,
+  input  logic   reset,
+  input  logic   scan_en,
+
+  input  logic   token_valid,
+  input  token_t token,
+  output logic   token_ready,
+
+  output logic   item_valid,
+  output item_t  item,
+  input  logic   item_ready
+);
+
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam int ITEM_DEPTH = 4;
+  localparam int CREDIT_WIDTH = $clog2(ITEM_DEPTH + 1);
+
+  typedef struct packed {
+    logic        cur;
+    logic [2:0]  class_id;
+    logic [11:0] fxs;
+    logic [11:0] fxe;
+    logic [11:0] y0;
+    logic [11:0] lxs;
+    logic [11:0] lxe;
+  } chain_t;
+
+  // token register, broadcast to every entry
+  logic        token_valid_q;
+  logic        is_run_q;
+  logic        is_eol_q;
+  logic        is_eof_q;
+  logic        is_sof_q;
+  logic [38:0] payload_q;
+  logic [11:0] xs_low_q;
+  logic        xs_nonzero_q;
+  logic [12:0] xe_high_q;
+  logic [7:0]  class_mask_q;
+  logic [11:0] line_next_q;
+
+  run_t        token_run;
+  logic [7:0]  token_class_mask;
+  logic        consume;
+
+  assign token_run = run_t'(token.payload);
+  assign token_ready = ~token_valid_q | consume;
+
+  always_comb begin
+    token_class_mask = '0;
+    token_class_mask[token_run.class_id] = 1'b1;
+    token_class_mask[token_run.class_id + 3'd1] = 1'b1;
+    token_class_mask[token_run.class_id - 3'd1] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      token_valid_q <= 1'b0;
+    end else if (token_ready) begin
+      token_valid_q <= token_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (token_ready & token_valid) begin
+      is_run_q <= token.kind == TOKEN_RUN;
+      is_eol_q <= token.kind == TOKEN_EOL;
+      is_eof_q <= token.kind == TOKEN_EOF;
+      is_sof_q <= token.kind == TOKEN_SOF;
+      payload_q <= token.payload;
+      xs_low_q <= token_run.xs - 12'd1;
+      xs_nonzero_q <= token_run.xs != 12'd0;
+      xe_high_q <= {1'b0, token_run.xe} + 13'd1;
+      class_mask_q <= token_class_mask;
+      line_next_q <= token_run.y + 12'd1;
+    end
+  end
+
+  run_t run_q;
+
+  assign run_q = run_t'(payload_q);
+
+  // table state outside the entries
+  logic [11:0] line_q;
+  logic        evicted_q;
+  logic        credit_ok_q;
+
+  logic advance;
+
+  assign advance = token_valid_q & credit_ok_q;
+
+  // entries
+  logic [ENTRIES-1:0] passed;
+  logic [ENTRIES-1:0] reach;
+  logic [ENTRIES-1:0] open;
+  logic [ENTRIES-1:0] close_now;
+  logic [ENTRIES-1:0] extend_now;
+  logic [ENTRIES-1:0] open_now;
+  wire [$bits(chain_t)-1:0] chain [ENTRIES];
+
+  logic pass_step;
+  logic run_step;
+  logic open_step;
+  logic swap;
+
+  logic [ENTRIES-1:0]     pass_grant;
+  logic [INDEX_WIDTH-1:0] pass_index;
+  logic                   any_pass;
+  logic [ENTRIES-1:0]     reach_grant;
+  logic                   any_reach;
+  logic [ENTRIES-1:0]     target;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    chain_t data;
+
+    lsd_chain_entry u_entry (
+      .clk        (clk),
+      .reset      (reset),
+      .scan_en    (scan_en),
+      .run_xs     (run_q.xs),
+      .run_xe     (run_q.xe),
+      .run_class  (run_q.class_id),
+      .xs_low     (xs_low_q),
+      .xs_nonzero (xs_nonzero_q),
+      .xe_high    (xe_high_q),
+      .class_mask (class_mask_q),
+      .line       (line_q),
+      .is_run     (is_run_q),
+      .is_eol     (is_eol_q),
+      .is_eof     (is_eof_q),
+      .close_now  (close_now[entry]),
+      .extend_now (extend_now[entry]),
+      .open_now   (open_now[entry]),
+      .swap       (swap),
+      .passed     (passed[entry]),
+      .reach      (reach[entry]),
+      .open       (open[entry]),
+      .cur        (data.cur),
+      .fxs        (data.fxs),
+      .fxe        (data.fxe),
+      .y0         (data.y0),
+      .lxs        (data.lxs),
+      .lxe        (data.lxe),
+      .class_id   (data.class_id)
+    );
+
+    assign chain[entry] = data;
+  end
+
+  // closes ahead of the run, and the run's own winner
+  lsd_find_first #(
+    .WIDTH (ENTRIES)
+  ) u_pass_first (
+    .request (passed),
+    .grant   (pass_grant),
+    .index   (pass_index),
+    .found   (any_pass)
+  );
+
+  lsd_find_first #(
+    .WIDTH (ENTRIES)
+  ) u_reach_first (
+    .request (reach),
+    .grant   (reach_grant),
+    .index   (),
+    .found   (any_reach)
+  );
+
+  // open target from registers only: lowest free entry, else the oldest chain
+  logic [ENTRIES-1:0]     free_grant;
+  logic [INDEX_WIDTH-1:0] free_index;
+  logic                   full;
+  logic [INDEX_WIDTH-1:0] head;
+  logic [ENTRIES-1:0]     head_select;
+  logic [INDEX_WIDTH-1:0] target_index;
+
+  lsd_find_first #(
+    .WIDTH (ENTRIES)
+  ) u_free_first (
+    .request (~open),
+    .grant   (free_grant),
+    .index   (free_index),
+    .found   ()
+  );
+
+  assign full = &open;
+
+  always_comb begin
+    head_select = '0;
+    head_select[head] = 1'b1;
+  end
+
+  assign target = full ? head_select : free_grant;
+  assign target_index = full ? head : free_index;
+
+  // steps of the current token
+  assign pass_step = advance & any_pass;
+  assign run_step = advance & is_run_q & ~any_pass;
+  assign open_step = run_step & ~any_reach;
+  assign swap = advance & is_eol_q & ~any_pass;
+  assign consume = advance & ~any_pass;
+
+  assign close_now = pass_grant & {ENTRIES{pass_step}};
+  assign extend_now = reach_grant & {ENTRIES{run_step}};
+  assign open_now = target & {ENTRIES{open_step}};
+
+  logic issue_close;
+  logic issue_evict;
+  logic issue_sof;
+  logic issue_eof;
+  logic issue;
+
+  assign issue_close = pass_step;
+  assign issue_evict = open_step & full;
+  assign issue_sof = advance & is_sof_q;
+  assign issue_eof = advance & is_eof_q & ~any_pass;
+  assign issue = issue_close | issue_evict | issue_sof | issue_eof;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      line_q <= 12'd3;
+      evicted_q <= 1'b0;
+    end else begin
+      if (swap) begin
+        line_q <= line_next_q;
+      end else if (issue_sof | issue_eof) begin
+        line_q <= 12'd3;
+      end
+
+      if (issue_evict) begin
+        evicted_q <= 1'b1;
+      end else if (issue_sof | issue_eof) begin
+        evicted_q <= 1'b0;
+      end
+    end
+  end
+
+  // opening order of the open chains
+  logic                   record_select_q;
+  logic [INDEX_WIDTH-1:0] record_index_q;
+
+  lsd_chain_order #(
+    .ENTRIES (ENTRIES)
+  ) u_order (
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .remove_valid (record_select_q),
+    .remove_index (record_index_q),
+    .run_pending  (token_valid_q & is_run_q),
+    .full         (full),
+    .append       (open_step),
+    .append_index (target_index),
+    .head         (head)
+  );
+
+  // closed chain read out: a pass close one cycle later, a victim in its own cycle
+  logic                record_valid_q;
+  token_kind_t         record_kind_q;
+  logic [ENTRIES-1:0]  record_grant_q;
+  chain_t              record_data_q;
+  logic [11:0]         record_line_q;
+  logic [ENTRIES-1:0]  readout_select;
+  chain_t              readout;
+  chain_t              issue_data;
+  token_kind_t         issue_kind;
+
+  assign readout_select = record_select_q ? record_grant_q : head_select;
+
+  wire [$bits(chain_t)-1:0] readout_bits;
+
+  for (genvar field_bit = 0; field_bit < $bits(chain_t); field_bit++) begin : g_readout
+    wire [ENTRIES-1:0] column;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_column
+      assign column[entry] = chain[entry][field_bit];
+    end
+
+    assign readout_bits[field_bit] = |(column & readout_select);
+  end
+
+  assign readout = chain_t'(readout_bits);
+
+  always_comb begin
+    issue_data = '0;
+    issue_kind = TOKEN_RUN;
+    if (issue_evict) begin
+      issue_data = readout;
+    end else if (issue_sof) begin
+      issue_data[38:0] = payload_q;
+      issue_kind = TOKEN_SOF;
+    end else if (issue_eof) begin
+      issue_data[1] = evicted_q;
+      issue_data[0] = payload_q[0];
+      issue_kind = TOKEN_EOF;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_valid_q <= 1'b0;
+      record_select_q <= 1'b0;
+    end else begin
+      record_valid_q <= issue;
+      record_select_q <= issue_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_kind_q <= issue_kind;
+    record_grant_q <= pass_grant;
+    record_index_q <= pass_index;
+    record_data_q <= issue_data;
+    record_line_q <= line_q;
+  end
+
+  logic        closed_valid_q;
+  token_kind_t closed_kind_q;
+  chain_t      closed_q;
+  logic [11:0] closed_line_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      closed_valid_q <= 1'b0;
+    end else begin
+      closed_valid_q <= record_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    closed_kind_q <= record_kind_q;
+    closed_q <= record_select_q ? readout : record_data_q;
+    closed_line_q <= record_line_q;
+  end
+
+  // segment endpoints
+  segment_t    segment;
+  item_t       closed_item;
+  logic [12:0] first_sum;
+  logic [12:0] last_sum;
+  logic        lean_right;
+
+  assign first_sum = {1'b0, closed_q.fxs} + {1'b0, closed_q.fxe};
+  assign last_sum = {1'b0, closed_q.lxs} + {1'b0, closed_q.lxe};
+  assign lean_right = last_sum >= first_sum;
+
+  always_comb begin
+    segment.x0 = lean_right ? closed_q.fxs : closed_q.fxe;
+    segment.y0 = closed_q.y0;
+    segment.x1 = lean_right ? closed_q.lxe : closed_q.lxs;
+    segment.y1 = closed_q.cur ? closed_line_q : closed_line_q - 12'd1;
+    segment.class_id = closed_q.class_id;
+  end
+
+  always_comb begin
+    closed_item.kind = closed_kind_q;
+    if (closed_kind_q == TOKEN_RUN) begin
+      closed_item.payload = segment;
+    end else begin
+      closed_item.payload = closed_q[50:0];
+    end
+  end
+
+  // item queue, with credits taken at issue so that nothing in flight can overflow it
+  localparam int POINTER_WIDTH = $clog2(ITEM_DEPTH);
+
+  wire [$bits(item_t)-1:0]  item_word [ITEM_DEPTH];
+  logic [POINTER_WIDTH-1:0] write_pointer_q;
+  logic [POINTER_WIDTH-1:0] read_pointer_q;
+  logic                     item_valid_q;
+  logic [CREDIT_WIDTH-1:0]  credit_q;
+  logic [CREDIT_WIDTH-1:0]  held_q;
+  logic                     pop;
+
+  assign pop = item_valid_q & item_ready;
+
+  for (genvar word = 0; word < ITEM_DEPTH; word++) begin : g_item_word
+    logic word_clock;
+
+    lsd_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (closed_valid_q & (write_pointer_q == POINTER_WIDTH'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    item_t stored_q;
+
+    always_ff @(posedge word_clock) begin
+      stored_q <= closed_item;
+    end
+
+    assign item_word[word] = stored_q;
+  end
+
+  logic [CREDIT_WIDTH-1:0] credit_next;
+  logic [CREDIT_WIDTH-1:0] held_next;
+
+  assign credit_next = credit_q - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(pop);
+  assign held_next = held_q + CREDIT_WIDTH'(closed_valid_q) - CREDIT_WIDTH'(pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
+      held_q <= '0;
+      item_valid_q <= 1'b0;
+      credit_q <= CREDIT_WIDTH'(ITEM_DEPTH);
+      credit_ok_q <= 1'b1;
+    end else begin
+      if (closed_valid_q) begin
+        write_pointer_q <= write_pointer_q + 1'b1;
+      end
+      if (pop) begin
+        read_pointer_q <= read_pointer_q + 1'b1;
+      end
+      held_q <= held_next;
+      item_valid_q <= held_next != '0;
+      credit_q <= credit_next;
+      credit_ok_q <= credit_next != '0;
+    end
+  end
+
+  assign item_valid = item_valid_q;
+  assign item = item_t'(item_word[read_pointer_q]);
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(issue_evict & record_select_q));
+      assert (!(issue & (credit_q == '0)));
+      assert (!(closed_valid_q & (held_q == CREDIT_WIDTH'(ITEM_DEPTH))));
+      assert (((open_now & open) == '0) | issue_evict);
+    end
+  end
+
+endmodule
