@@ -40,7 +40,9 @@ of the stream's clock at which both valid and ready are high. Once valid is
 high, the sender holds data, valid and the side-band bits until the transfer.
 The block's outputs come from registers. At power-up the valid and ready
 outputs are unknown until the second rising edge of their clock with the
-reset pin low, and low from then on until the reset ends.
+reset pin low, and low from then on until the reset ends. ``tlast`` and
+``scan_out`` are known from the third edge. Data outputs are not reset and
+are unknown while their valid is low.
 
 Pixel stream
 ------------

@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by reading
+the requirements and the plan alone and working concrete cases through it.
+Each row gives the failing case, its severity, the fix now in the
+specification and the bench run (``+test=NAME``) or flow run that covers it.
+Rows R1 to R10 come from the first review and S1 to S6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A chain extended on the last valid line of a frame is never closed,
+       so its segment comes after the trailer, never, or joined to the next
+       frame.
+     - high
+     - An end-of-frame token follows the last line's end-of-line token. The
+       chain table closes every chain on it and the merge window empties
+       before the trailer.
+     - ``last_line`` (a chain to the last interior line, then 10,000 idle
+       cycles, and two identical frames)
+   * - R2
+     - A registered ``m_axis_seg_tready`` (or ``ring_out_ready``) sends a
+       descriptor twice or loses one.
+     - high
+     - The ready input drives the load enable of a two-entry output stage
+       directly.
+     - ``backpressure`` (one-cycle ready pulses and long holds on both
+       outputs, exactly-once scoreboard, stability checks)
+   * - R3
+     - Ready outputs stay high for edges after a reset pin falls, and are
+       unknown at power-up.
+     - high
+     - Revised by S4. Both domains enter reset at the second edge with the
+       pin low, and their valid and ready outputs are gated by the
+       synchronizer output from then on. The two edges before are
+       specified.
+     - ``main_reset``, ``ring_reset`` (monitor on every handshake from the
+       third edge with the pin low), four-state reset simulation
+   * - R4
+     - A stale acknowledge after a ring reset is taken for a new commit, so
+       the new set is never applied.
+     - high
+     - The main domain acknowledges on copying into its pending set, and
+       the ring side leaves reset waiting for the acknowledge to fall.
+     - ``ring_reset`` (commit, ring reset, commit again, commits with no
+       video)
+   * - R5
+     - Two unmatched runs after a stall open in the same entry, or evict the
+       same victim.
+     - high
+     - The open target is computed in the cycle of the open from the table
+       state, and closes are finished before the run that causes them.
+     - ``back_to_back_opens`` (table free and full)
+   * - R6
+     - New settings take effect while the previous frame is still in the
+       back end.
+     - medium
+     - Each frame's settings travel with its start token and marker, so
+       every unit switches when the frame reaches it.
+     - ``settings`` (back-to-back frames under backpressure with changed
+       thresholds and minimum length, tags checked)
+   * - R7
+     - A main reset leaves a partly sent frame without a trailer.
+     - medium
+     - An abort trailer is sent after every main reset, power-up included.
+     - ``main_reset``
+   * - R8
+     - An accumulated pixel count wraps the 13-bit length field.
+     - medium
+     - The length is the L1 distance between the endpoints (at most 7,921).
+       With the suppression of the specification a level ramp no longer
+       gives one run per line, so the case survives as a full-width
+       regression.
+     - ``ramp``, ``full_width``, ``last_line``; model self-test of the
+       7,921 bound
+   * - R9
+     - The chain-table loop budget left out about 350 ps.
+     - medium
+     - The loop is budgeted at about 1,000 ps with a two-level find-first,
+       no grant into a clock-gate enable and a compact table region.
+     - placed timing at SS (runs/)
+   * - R10
+     - The oldest-chain victim had no time or cell budget.
+     - medium
+     - A queue of entry indices in opening order.
+     - synthesis cell count and placed timing (runs/)
+   * - S1
+     - The same picture gives different segments depending on stalls,
+       because closing races with opening, and a full table marked for
+       closing leaves a run with no target.
+     - high
+     - Tokens are processed strictly in order. The closes that a run or
+       end-of-line token causes are finished, lowest index first, before
+       the token itself is taken.
+     - ``backpressure``, ``back_to_back_opens``, ``overflow`` (exact
+       comparison with the model, which has no timing)
+   * - S2
+     - The opening-order queue overflows, or names a reopened entry as the
+       oldest.
+     - high
+     - A closed entry's index is removed from the queue and later indices
+       move up, so the queue holds each open entry once.
+     - ``overflow``
+   * - S3
+     - With three frames in flight two copies of the settings are too few.
+     - medium
+     - Settings travel with each frame, so no unit keeps more than its own
+       current copy.
+     - ``settings``
+   * - S4
+     - An asynchronous reset drops valid and ready in mid-cycle at running
+       neighbours.
+     - medium
+     - Assertion is synchronized as well as release, and both the port
+       gating and the internal reset come from the synchronizer.
+     - ``main_reset``, ``ring_reset``
+   * - S5
+     - A second commit during an unfinished handshake is torn or lost.
+     - medium
+     - The held set changes only while both handshakes are idle. An earlier
+       commit is deferred and carried out then.
+     - ``settings``, ``ring_reset``
+   * - S6
+     - Reading a word ahead fails for 16-pixel lines and for short last
+       words.
+     - medium
+     - Widths are multiples of 16 from 32 to 3840, so every line fills
+       whole words.
+     - ``malformed``, ``workload``
