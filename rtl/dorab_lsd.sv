@@ -125,7 +125,10 @@ module dorab_lsd #(
   token_t queued_token;
   logic   queued_ready;
 
-  lsd_run_fifo u_run_fifo (
+  lsd_run_fifo #(
+    .DEPTH     (32),
+    .THRESHOLD (13)
+  ) u_run_fifo (
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),

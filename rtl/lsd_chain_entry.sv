@@ -15,6 +15,7 @@ module lsd_chain_entry (
   input  logic        is_eol,
   input  logic        is_eof,
 
+  input  logic        open_target,
   input  logic        close_now,
   input  logic        extend_now,
   input  logic        open_now,
@@ -54,12 +55,15 @@ module lsd_chain_entry (
   assign passed = open_q & (is_eof | (prev_q & (is_eol | (is_run & left_of_run))));
   assign reach = open_q & prev_q & is_run & ~left_of_run & right_reaches & class_ok;
 
-  // first run, written only when a chain opens here
+  // first run
+  // the gate opens whenever this free entry is the open target of a pending
+  // run, to keep late decisions off the enable. a free entry may therefore
+  // take a run that opens nowhere, which is harmless.
   logic first_clock;
 
   lsd_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (open_now),
+    .enable      (open_target),
     .test_enable (scan_en),
     .gated_clk   (first_clock)
   );
@@ -71,7 +75,7 @@ module lsd_chain_entry (
     class_q <= run_class;
   end
 
-  // last run, clocked on any hit and loaded only by the winner
+  // last run, loaded only by the winner or the opening run
   logic last_clock;
   logic last_load;
 
@@ -79,7 +83,7 @@ module lsd_chain_entry (
 
   lsd_clock_gate u_last_gate (
     .clk         (clk),
-    .enable      (open_now | reach),
+    .enable      (open_target | reach),
     .test_enable (scan_en),
     .gated_clk   (last_clock)
   );

@@ -9,7 +9,6 @@ module lsd_chain_order #(
   input  logic                   remove_valid,
   input  logic [INDEX_WIDTH-1:0] remove_index,
   input  logic                   run_pending,
-  input  logic                   full,
   input  logic                   append,
   input  logic [INDEX_WIDTH-1:0] append_index,
 
@@ -38,21 +37,16 @@ module lsd_chain_order #(
     end
   end
 
-  // an eviction removes the head and appends the same index, so the queue turns
-  logic turn;
-  logic removal;
   logic [COUNT_WIDTH-1:0] tail;
 
-  assign turn = full & append;
-  assign removal = remove_valid | turn;
-  assign tail = (remove_valid | full) ? count_q - 1'b1 : count_q;
+  assign tail = remove_valid ? count_q - 1'b1 : count_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       count_q <= '0;
-    end else if (append & ~removal) begin
+    end else if (append & ~remove_valid) begin
       count_q <= count_q + 1'b1;
-    end else if (removal & ~append) begin
+    end else if (remove_valid & ~append) begin
       count_q <= count_q - 1'b1;
     end
   end
@@ -69,9 +63,8 @@ module lsd_chain_order #(
       assign next_slot = slot_q[position + 1];
     end
 
-    assign shift = remove_valid ? behind[position] : turn;
-    assign slot_enable = (remove_valid & behind[position])
-                       | (run_pending & (full | (count_q == COUNT_WIDTH'(position)) | (count_q == COUNT_WIDTH'(position + 1))));
+    assign shift = remove_valid & behind[position];
+    assign slot_enable = shift | (run_pending & ((count_q == COUNT_WIDTH'(position)) | (count_q == COUNT_WIDTH'(position + 1))));
 
     lsd_clock_gate u_slot_gate (
       .clk         (clk),
@@ -97,9 +90,8 @@ module lsd_chain_order #(
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(append & ~removal & (count_q == COUNT_WIDTH'(ENTRIES))));
+      assert (!(append & ~remove_valid & (count_q == COUNT_WIDTH'(ENTRIES))));
       assert (!(remove_valid & ~|match));
-      assert (!(remove_valid & turn));
     end
   end
 

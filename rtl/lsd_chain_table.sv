@@ -30,8 +30,71 @@ module lsd_chain_table
     logic [11:0] lxe;
   } chain_t;
 
+  // input skid
+  // token_ready comes from a register, which keeps the late consume decision
+  // inside the table
+  token_t skid_head;
+  logic   skid_write_q;
+  logic   skid_read_q;
+  logic   skid_full_q;
+  logic   skid_valid_q;
+  logic   skid_push;
+  logic   skid_take;
+  logic   token_load;
+  logic   consume;
+  logic   token_valid_q;
+  wire [$bits(token_t)-1:0] skid_word [2];
+
+  assign token_ready = ~skid_full_q;
+  assign skid_push = token_valid & ~skid_full_q;
+  assign token_load = ~token_valid_q | consume;
+  assign skid_take = skid_valid_q & token_load;
+
+  for (genvar word = 0; word < 2; word++) begin : g_skid_word
+    logic word_clock;
+
+    lsd_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (skid_push & (skid_write_q == 1'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock)
+    );
+
+    token_t stored_q;
+
+    always_ff @(posedge word_clock) begin
+      stored_q <= token;
+    end
+
+    assign skid_word[word] = stored_q;
+  end
+
+  assign skid_head = token_t'(skid_word[skid_read_q]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_write_q <= 1'b0;
+      skid_read_q <= 1'b0;
+      skid_full_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (skid_push) begin
+        skid_write_q <= ~skid_write_q;
+      end
+      if (skid_take) begin
+        skid_read_q <= ~skid_read_q;
+      end
+      if (skid_push & ~skid_take) begin
+        skid_full_q <= skid_valid_q;
+        skid_valid_q <= 1'b1;
+      end else if (skid_take & ~skid_push) begin
+        skid_full_q <= 1'b0;
+        skid_valid_q <= skid_full_q;
+      end
+    end
+  end
+
   // token register, broadcast to every entry
-  logic        token_valid_q;
   logic        is_run_q;
   logic        is_eol_q;
   logic        is_eof_q;
@@ -45,10 +108,8 @@ module lsd_chain_table
 
   run_t        token_run;
   logic [7:0]  token_class_mask;
-  logic        consume;
 
-  assign token_run = run_t'(token.payload);
-  assign token_ready = ~token_valid_q | consume;
+  assign token_run = run_t'(skid_head.payload);
 
   always_comb begin
     token_class_mask = '0;
@@ -60,18 +121,18 @@ module lsd_chain_table
   always_ff @(posedge clk) begin
     if (reset) begin
       token_valid_q <= 1'b0;
-    end else if (token_ready) begin
-      token_valid_q <= token_valid;
+    end else if (token_load) begin
+      token_valid_q <= skid_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (token_ready & token_valid) begin
-      is_run_q <= token.kind == TOKEN_RUN;
-      is_eol_q <= token.kind == TOKEN_EOL;
-      is_eof_q <= token.kind == TOKEN_EOF;
-      is_sof_q <= token.kind == TOKEN_SOF;
-      payload_q <= token.payload;
+    if (skid_take) begin
+      is_run_q <= skid_head.kind == TOKEN_RUN;
+      is_eol_q <= skid_head.kind == TOKEN_EOL;
+      is_eof_q <= skid_head.kind == TOKEN_EOF;
+      is_sof_q <= skid_head.kind == TOKEN_SOF;
+      payload_q <= skid_head.payload;
       xs_low_q <= token_run.xs - 12'd1;
       xs_nonzero_q <= token_run.xs != 12'd0;
       xe_high_q <= {1'b0, token_run.xe} + 13'd1;
@@ -97,61 +158,59 @@ module lsd_chain_table
   logic [ENTRIES-1:0] passed;
   logic [ENTRIES-1:0] reach;
   logic [ENTRIES-1:0] open;
+  logic [ENTRIES-1:0] open_target;
   logic [ENTRIES-1:0] close_now;
   logic [ENTRIES-1:0] extend_now;
   logic [ENTRIES-1:0] open_now;
   wire [$bits(chain_t)-1:0] chain [ENTRIES];
 
-  logic pass_step;
-  logic run_step;
-  logic open_step;
   logic swap;
-
-  logic [ENTRIES-1:0]     pass_grant;
-  logic [INDEX_WIDTH-1:0] pass_index;
-  logic                   any_pass;
-  logic [ENTRIES-1:0]     reach_grant;
-  logic                   any_reach;
-  logic [ENTRIES-1:0]     target;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     chain_t data;
 
     lsd_chain_entry u_entry (
-      .clk        (clk),
-      .reset      (reset),
-      .scan_en    (scan_en),
-      .run_xs     (run_q.xs),
-      .run_xe     (run_q.xe),
-      .run_class  (run_q.class_id),
-      .xs_low     (xs_low_q),
-      .xs_nonzero (xs_nonzero_q),
-      .xe_high    (xe_high_q),
-      .class_mask (class_mask_q),
-      .line       (line_q),
-      .is_run     (is_run_q),
-      .is_eol     (is_eol_q),
-      .is_eof     (is_eof_q),
-      .close_now  (close_now[entry]),
-      .extend_now (extend_now[entry]),
-      .open_now   (open_now[entry]),
-      .swap       (swap),
-      .passed     (passed[entry]),
-      .reach      (reach[entry]),
-      .open       (open[entry]),
-      .cur        (data.cur),
-      .fxs        (data.fxs),
-      .fxe        (data.fxe),
-      .y0         (data.y0),
-      .lxs        (data.lxs),
-      .lxe        (data.lxe),
-      .class_id   (data.class_id)
+      .clk         (clk),
+      .reset       (reset),
+      .scan_en     (scan_en),
+      .run_xs      (run_q.xs),
+      .run_xe      (run_q.xe),
+      .run_class   (run_q.class_id),
+      .xs_low      (xs_low_q),
+      .xs_nonzero  (xs_nonzero_q),
+      .xe_high     (xe_high_q),
+      .class_mask  (class_mask_q),
+      .line        (line_q),
+      .is_run      (is_run_q),
+      .is_eol      (is_eol_q),
+      .is_eof      (is_eof_q),
+      .open_target (open_target[entry]),
+      .close_now   (close_now[entry]),
+      .extend_now  (extend_now[entry]),
+      .open_now    (open_now[entry]),
+      .swap        (swap),
+      .passed      (passed[entry]),
+      .reach       (reach[entry]),
+      .open        (open[entry]),
+      .cur         (data.cur),
+      .fxs         (data.fxs),
+      .fxe         (data.fxe),
+      .y0          (data.y0),
+      .lxs         (data.lxs),
+      .lxe         (data.lxe),
+      .class_id    (data.class_id)
     );
 
     assign chain[entry] = data;
   end
 
   // closes ahead of the run, and the run's own winner
+  logic [ENTRIES-1:0]     pass_grant;
+  logic [INDEX_WIDTH-1:0] pass_index;
+  logic                   any_pass;
+  logic [ENTRIES-1:0]     reach_grant;
+  logic                   any_reach;
+
   lsd_find_first #(
     .WIDTH (ENTRIES)
   ) u_pass_first (
@@ -170,13 +229,12 @@ module lsd_chain_table
     .found   (any_reach)
   );
 
-  // open target from registers only: lowest free entry, else the oldest chain
+  // open target and victim, from registers only
   logic [ENTRIES-1:0]     free_grant;
   logic [INDEX_WIDTH-1:0] free_index;
   logic                   full;
   logic [INDEX_WIDTH-1:0] head;
   logic [ENTRIES-1:0]     head_select;
-  logic [INDEX_WIDTH-1:0] target_index;
 
   lsd_find_first #(
     .WIDTH (ENTRIES)
@@ -194,31 +252,38 @@ module lsd_chain_table
     head_select[head] = 1'b1;
   end
 
-  assign target = full ? head_select : free_grant;
-  assign target_index = full ? head : free_index;
+  assign open_target = free_grant & {ENTRIES{token_valid_q & is_run_q}};
 
   // steps of the current token
+  // an eviction is a close of its own. the run stays in the token register
+  // and opens in the freed entry in the next cycle.
+  logic unmatched;
+  logic pass_step;
+  logic run_step;
+  logic open_step;
+  logic evict_step;
+
+  assign unmatched = is_run_q & ~any_pass & ~any_reach;
   assign pass_step = advance & any_pass;
   assign run_step = advance & is_run_q & ~any_pass;
-  assign open_step = run_step & ~any_reach;
+  assign open_step = advance & unmatched & ~full;
+  assign evict_step = advance & unmatched & full;
   assign swap = advance & is_eol_q & ~any_pass;
-  assign consume = advance & ~any_pass;
+  assign consume = advance & ~any_pass & ~(unmatched & full);
 
-  assign close_now = pass_grant & {ENTRIES{pass_step}};
+  assign close_now = (pass_grant & {ENTRIES{pass_step}}) | (head_select & {ENTRIES{evict_step}});
   assign extend_now = reach_grant & {ENTRIES{run_step}};
-  assign open_now = target & {ENTRIES{open_step}};
+  assign open_now = free_grant & {ENTRIES{open_step}};
 
   logic issue_close;
-  logic issue_evict;
   logic issue_sof;
   logic issue_eof;
   logic issue;
 
-  assign issue_close = pass_step;
-  assign issue_evict = open_step & full;
+  assign issue_close = pass_step | evict_step;
   assign issue_sof = advance & is_sof_q;
   assign issue_eof = advance & is_eof_q & ~any_pass;
-  assign issue = issue_close | issue_evict | issue_sof | issue_eof;
+  assign issue = issue_close | issue_sof | issue_eof;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -231,7 +296,7 @@ module lsd_chain_table
         line_q <= 12'd3;
       end
 
-      if (issue_evict) begin
+      if (evict_step) begin
         evicted_q <= 1'b1;
       end else if (issue_sof | issue_eof) begin
         evicted_q <= 1'b0;
@@ -252,25 +317,21 @@ module lsd_chain_table
     .remove_valid (record_select_q),
     .remove_index (record_index_q),
     .run_pending  (token_valid_q & is_run_q),
-    .full         (full),
     .append       (open_step),
-    .append_index (target_index),
+    .append_index (free_index),
     .head         (head)
   );
 
-  // closed chain read out: a pass close one cycle later, a victim in its own cycle
-  logic                record_valid_q;
-  token_kind_t         record_kind_q;
-  logic [ENTRIES-1:0]  record_grant_q;
-  chain_t              record_data_q;
-  logic [11:0]         record_line_q;
-  logic [ENTRIES-1:0]  readout_select;
-  chain_t              readout;
-  chain_t              issue_data;
-  token_kind_t         issue_kind;
-
-  assign readout_select = record_select_q ? record_grant_q : head_select;
-
+  // closed chain readout
+  // a closed entry is read in the cycle after its close, before it can be reused
+  logic               record_valid_q;
+  token_kind_t        record_kind_q;
+  logic [ENTRIES-1:0] record_grant_q;
+  chain_t             record_data_q;
+  logic [11:0]        record_line_q;
+  chain_t             readout;
+  chain_t             issue_data;
+  token_kind_t        issue_kind;
   wire [$bits(chain_t)-1:0] readout_bits;
 
   for (genvar field_bit = 0; field_bit < $bits(chain_t); field_bit++) begin : g_readout
@@ -280,7 +341,7 @@ module lsd_chain_table
       assign column[entry] = chain[entry][field_bit];
     end
 
-    assign readout_bits[field_bit] = |(column & readout_select);
+    assign readout_bits[field_bit] = |(column & record_grant_q);
   end
 
   assign readout = chain_t'(readout_bits);
@@ -288,9 +349,7 @@ module lsd_chain_table
   always_comb begin
     issue_data = '0;
     issue_kind = TOKEN_RUN;
-    if (issue_evict) begin
-      issue_data = readout;
-    end else if (issue_sof) begin
+    if (issue_sof) begin
       issue_data[38:0] = payload_q;
       issue_kind = TOKEN_SOF;
     end else if (issue_eof) begin
@@ -312,8 +371,8 @@ module lsd_chain_table
 
   always_ff @(posedge clk) begin
     record_kind_q <= issue_kind;
-    record_grant_q <= pass_grant;
-    record_index_q <= pass_index;
+    record_grant_q <= any_pass ? pass_grant : head_select;
+    record_index_q <= any_pass ? pass_index : head;
     record_data_q <= issue_data;
     record_line_q <= line_q;
   end
@@ -365,7 +424,8 @@ module lsd_chain_table
     end
   end
 
-  // item queue, with credits taken at issue so that nothing in flight can overflow it
+  // item queue
+  // a credit is taken at issue to keep the items in flight from overflowing the queue
   localparam int POINTER_WIDTH = $clog2(ITEM_DEPTH);
 
   wire [$bits(item_t)-1:0]  item_word [ITEM_DEPTH];
@@ -430,10 +490,11 @@ module lsd_chain_table
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(issue_evict & record_select_q));
+      assert (!(evict_step & record_select_q));
       assert (!(issue & (credit_q == '0)));
       assert (!(closed_valid_q & (held_q == CREDIT_WIDTH'(ITEM_DEPTH))));
-      assert (((open_now & open) == '0) | issue_evict);
+      assert ((open_now & open) == '0);
+      assert (!(advance & is_run_q & (run_q.y != line_q)));
     end
   end
 

@@ -147,10 +147,20 @@ module lsd_config_cdc
   end
 
   // handshake checks
+  logic      request_last;
+  logic      acknowledge_seen_last;
+  settings_t held_last;
+
+  always_ff @(posedge ring_clk) begin
+    request_last <= request;
+    acknowledge_seen_last <= acknowledge_seen;
+    held_last <= held;
+  end
+
   always_ff @(posedge ring_clk) begin
     if (!ring_reset) begin
-      held_stable: assert (!(request && $past(request)) || $stable(held));
-      request_after_acknowledge: assert (!(request && !$past(request) && $past(acknowledge_seen)));
+      held_stable: assert (!(request && request_last) || held == held_last);
+      request_after_acknowledge: assert (!(request && !request_last && acknowledge_seen_last));
     end
   end
 

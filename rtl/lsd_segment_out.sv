@@ -119,9 +119,9 @@ module lsd_segment_out
   end
 
   // two-entry output stage
-  // The queue is popped on registered state only. The port's ready input
-  // selects what the port register loads, so it acts in the cycle it is
-  // sampled and reaches no more than one mux level.
+  // the queue is popped on registered state only. the port's ready input
+  // only selects what the port register loads, to act in the cycle in which
+  // it is sampled through a single mux level.
   word_t queue_head;
   word_t port_q;
   word_t spare_q;
