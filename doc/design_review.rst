@@ -79,8 +79,8 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
        With the suppression of the specification a level ramp no longer
        gives one run per line, so the case survives as a full-width
        regression.
-     - ``ramp``, ``full_width``, ``last_line``; model self-test of the
-       7,921 bound
+     - ``ramp``, ``full_width``, ``last_line`` (a leaning edge through a
+       4,095-line frame, length 4,100); model self-test of the 7,921 bound
    * - R9
      - The chain-table loop budget left out about 350 ps.
      - medium
@@ -100,21 +100,26 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
      - Tokens are processed strictly in order. The closes that a run or
        end-of-line token causes are finished, lowest index first, before
        the token itself is taken.
-     - ``backpressure``, ``back_to_back_opens``, ``overflow`` (exact
-       comparison with the model, which has no timing)
+     - ``back_to_back_opens`` (a full table, an end of line that closes
+       every entry, a run that passes 50 chains and opens in the first freed
+       entry, run once at full rate and once with the input held for
+       thousands of cycles)
    * - S2
      - The opening-order queue overflows, or names a reopened entry as the
        oldest.
      - high
      - A closed entry's index is removed from the queue and later indices
        move up, so the queue holds each open entry once.
-     - ``overflow``
+     - ``overflow`` (a long chain opened first, more than ENTRIES short
+       chains reopening entries beside it, then overflow, and a close of a
+       recent chain at every queue length)
    * - S3
      - With three frames in flight two copies of the settings are too few.
      - medium
      - Settings travel with each frame, so no unit keeps more than its own
        current copy.
-     - ``settings``
+     - ``settings`` (three frames behind a held segment stream, minimum
+       lengths 10 then 30, a length-20 segment in the middle frame)
    * - S4
      - An asynchronous reset drops valid and ready in mid-cycle at running
        neighbours.
@@ -127,11 +132,13 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
      - medium
      - The held set changes only while both handshakes are idle. An earlier
        commit is deferred and carried out then.
-     - ``settings``, ``ring_reset``
+     - ``settings`` (two commits while ``rst_n`` is held low, the second
+       deferred), ``ring_reset``
    * - S6
      - Reading a word ahead fails for 16-pixel lines and for short last
        words.
      - medium
      - Widths are multiples of 16 from 32 to 3840, so every line fills
        whole words.
-     - ``malformed``, ``workload``
+     - ``malformed`` (three 32-wide and three 48-wide frames back to back
+       at full rate), ``workload``

@@ -76,10 +76,13 @@ line ``H`` - 1 complete                The frame ends. Later pixels without ``tu
 
 ``s_axis_pix_tready`` is low while the main domain is in reset, until the
 main domain has received a set of settings after its reset, while a line is
-being filled, and while the run queue cannot take the runs that the pixels
-already accepted may still produce. Otherwise it is high, so a frame with an
-always-ready segment stream and no more than one chain closed per pixel on
-average is taken at one pixel per clock.
+being filled, and while the run queue cannot take the tokens that the pixels
+already accepted may still produce. It can also stay low for up to two cycles
+after a line fill, while pixels taken before it fell leave the input queue. A
+line fill itself pauses while the run queue has no room. Otherwise
+``tready`` is high, so a frame is taken at one pixel per clock while the
+segment stream is ready and the detector's back end keeps up (see
+:doc:`spec`, sizing).
 
 Segment stream
 --------------

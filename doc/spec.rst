@@ -217,7 +217,7 @@ segment runs from the first run to the last. If ``lxs + lxe >= fxs + fxe``
 (the chain leans right or stands upright) the segment is ``(fxs, y0)`` to
 ``(lxe, y1)``, otherwise ``(fxe, y0)`` to ``(lxs, y1)``. Its class is ``k``
 and its length is the L1 distance ``|x1 - x0| + (y1 - y0)``. A segment whose
-length is below ``MIN_LENGTH`` is dropped here.
+length is below ``MIN_LENGTH`` is dropped as it enters the merge stage.
 
 Merge
 ~~~~~
@@ -252,5 +252,34 @@ same rules.
 Sizing
 ------
 
-Queue depths, pipeline depths and the ``ENTRIES`` value are derived in
-:doc:`floorplan` (sizes) and the RTL parameters of each unit.
+The chain table has ``ENTRIES`` entries. The value was set from the first
+synthesis of the whole block, to the one whose cell count came nearest the
+planned 48,000 cells (see :doc:`floorplan`). One entry costs about 380 cells.
+
+The front end holds a pixel for 13 cycles from the pin register to the run
+extractor's token register, and pixels that are accepted after the run queue
+reports too little room (two in the input queue, one still taken because
+``tready`` is registered, and those in the 12 pipeline stages) can still
+produce at most 12 tokens: nine runs, one end-of-line, one end-of-frame and
+one start-of-frame token. The run queue holds 32 tokens and drops its room
+signal while fewer than 13 words are free, one more than that bound because
+the signal is registered. The 19 words above the threshold absorb the closes
+that a line causes before the input is held.
+
+The chain table takes one token per cycle and one cycle for each close,
+evictions included. The merge stage takes two cycles for a segment that it
+keeps and one for a segment that it drops. A frame is therefore taken at one
+pixel per clock while tokens and closes together stay below one per pixel on
+average and kept segments below one per two pixels, which holds for every
+frame of the testbench's workload.
+
+=====================  ======  ===============================================
+queue                  words   sized for
+=====================  ======  ===============================================
+run queue              32      12 tokens in flight plus the closes of a line
+chain-table input      2       a skid register, so that its ready is registered
+chain-table items      4       the close record and the merge stage's input
+merge window           8       the specification's window
+segment output queue   8       the merge stage's burst at the end of a frame
+output stage           2       a ready that acts in the cycle it is sampled
+=====================  ======  ===============================================

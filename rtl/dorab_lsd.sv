@@ -1,5 +1,5 @@
 module dorab_lsd #(
-  parameter int ENTRIES = 64
+  parameter int ENTRIES = 66
 ) (
   input  logic        clk,
   input  logic        rst_n,

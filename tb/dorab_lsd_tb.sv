@@ -30,6 +30,7 @@ module dorab_lsd_tb;
   localparam logic [7:0] OP_CHECK = 8'h21;
   localparam logic [7:0] OP_ARM_RESET = 8'h22;
   localparam logic [7:0] OP_PHASE = 8'h23;
+  localparam logic [7:0] OP_RESET_RELEASE = 8'h24;
   localparam logic [7:0] OP_HEADER = 8'h7F;
 
   localparam logic [7:0] REG_CONTROL = 8'h02;
@@ -159,6 +160,8 @@ module dorab_lsd_tb;
   bit reset_request = 1'b0;
   int reset_window = 0;
   bit reset_both = 1'b0;
+  bit reset_hold = 1'b0;
+  bit reset_release = 1'b0;
   bit main_reset_seen = 1'b0;
   bit main_reset_done = 1'b0;
   int main_resets = 0;
@@ -286,10 +289,16 @@ module dorab_lsd_tb;
         $display("main reset at %0.3f ns, %0d items received", $realtime, seg_ptr);
       end
       reset_random = shuffle(reset_random);
-      if (reset_both)
+      if (reset_both) begin
         repeat (56 + reset_random % 16) @(posedge clk);
-      else
+      end else if (reset_hold) begin
+        repeat (4) @(posedge clk);
+        while (!reset_release)
+          @(posedge clk);
+        reset_release = 1'b0;
+      end else begin
         repeat (4 + reset_random % 12) @(posedge clk);
+      end
       reset_random = shuffle(reset_random);
       #(period_ns * (0.05 + 0.9 * real'(reset_random % 1000) / 1000.0));
       rst_n = 1'b1;
@@ -758,9 +767,16 @@ module dorab_lsd_tb;
           phase_end = int'(value);
           reset_window = int'(argument[19:0]);
           reset_both = argument[20];
+          reset_hold = argument[21];
           main_reset_done = 1'b0;
           reset_request = 1'b1;
+
+          // a held reset lets the case act while the main domain is in reset
+          if (reset_hold)
+            while (main_low_edges < 3)
+              @(negedge clk);
         end
+        OP_RESET_RELEASE: reset_release = 1'b1;
         OP_PHASE: begin
           while (!main_reset_done)
             @(negedge clk);

@@ -2,6 +2,7 @@
 """Write the testbench cases of dorab_lsd into tests/cases/ from model/lsd_model.py."""
 import argparse
 import dataclasses
+import heapq
 import random
 import re
 import sys
@@ -35,6 +36,7 @@ OP_DRAIN = 0x20
 OP_CHECK = 0x21
 OP_ARM_RESET = 0x22
 OP_PHASE = 0x23
+OP_RESET_RELEASE = 0x24
 OP_HEADER = 0x7F
 
 # segment ready, pixel gap and ring patterns of the bench
@@ -122,6 +124,8 @@ class Case:
         self.pending = self.held
         self.unsynced = False
         self.armed = None
+        self.holding = False
+        self.held_commits = 0
         self.phase_beats = []
         self.phase_settings = []
         self.phase_marks = []
@@ -133,7 +137,7 @@ class Case:
 
     # ring
     def write(self, address, data):
-        assert self.armed is None, "settings may not change between arm_reset and phase"
+        assert self.armed is None or self.holding, "settings may not change between arm_reset and phase"
         if address == CONTROL and data & 1:
             # frames already queued must take their first pixel before the commit
             self.emit(OP_PIXEL_WAIT)
@@ -144,6 +148,8 @@ class Case:
             self.tag = (self.tag + 1) % 16
             self.held = settings_from(self.staged, self.tag)
             self.unsynced = True
+            if self.holding:
+                self.held_commits += 1
 
     def read(self, address):
         self.emit(OP_RING_READ, address)
@@ -229,25 +235,40 @@ class Case:
         frames = len(self.phase_settings) if frames is None else frames
         self.phase_marks.append((self.emit(OP_CHECK), frames))
 
-    def arm_reset(self, window, both=False):
-        """main reset (and ring reset with BOTH) at a random cycle within WINDOW from here"""
+    def arm_reset(self, window, both=False, hold=False):
+        """main reset (and ring reset with BOTH) at a random cycle within WINDOW from here;
+        with HOLD the case goes on once the main domain is in reset, which lasts to release_reset"""
         assert self.armed is None
         assert not (both and self.unsynced), "a commit in flight across a ring reset"
+        assert not (both and hold)
         self.emit(OP_RING_SYNC)
-        self.armed = self.emit(OP_ARM_RESET, window | (1 << 20 if both else 0))
+        self.armed = self.emit(OP_ARM_RESET, window | (1 << 20 if both else 0) | (1 << 21 if hold else 0))
+        self.holding = hold
+        self.held_commits = 0
         if both:
             self.staged = dict(REGISTER_RESET)
             self.tag = 0
             self.unsynced = False
         self.held = settings_from(self.staged, self.tag)
 
+    def release_reset(self):
+        """end a held reset once the ring has answered everything sent so far"""
+        assert self.holding
+        self.emit(OP_RING_SYNC)
+        self.emit(OP_RESET_RELEASE)
+        self.holding = False
+
     def phase(self):
-        assert self.armed is not None
+        assert self.armed is not None and not self.holding
         self._close_phase(complete=False)
         self.commands[self.armed][2] = len(self.items)
         self.armed = None
-        self.pending = self.held
-        self.unsynced = False
+        # the reload after the reset takes the held set, but a deferred commit lands later
+        if self.held_commits > 1:
+            self.pending = None
+        else:
+            self.pending = self.held
+            self.unsynced = False
         self.emit(OP_PHASE, 0, len(self.beats))
 
     def _close_phase(self, complete):
@@ -305,7 +326,128 @@ class Case:
         return f"{self.name}: {len(self.beats)} beats, {len(self.items)} items; {frames}"
 
 
+# chain table with events, and with the faults found in review
+FAULTS = {
+    "stale_order": "closed entries stay in the opening order and are skipped, so a reopened entry keeps "
+                   "its first place",
+    "late_pass": "entries that a run closes are freed only after that run has opened",
+    "late_eol": "entries that an end-of-line token closes are freed only after the next run has opened",
+}
+
+
+def chain_events(tokens, fault=None):
+    """segments and events of the chain table of the specification, or of it with one of FAULTS"""
+    table = [None] * ENTRIES
+    free = list(range(ENTRIES))
+    order = []
+    closing = []
+    segments = []
+    events = []
+    passed = []
+    line = 3
+
+    def release(index):
+        table[index] = None
+        heapq.heappush(free, index)
+        if fault != "stale_order":
+            order.remove(index)
+
+    def close(index, reason, late=False):
+        chain = table[index]
+        y1 = line if chain.cur else line - 1
+        if chain.lxs + chain.lxe >= chain.fxs + chain.fxe:
+            segments.append(model.Segment(chain.fxs, chain.y0, chain.lxe, y1, chain.k))
+        else:
+            segments.append(model.Segment(chain.fxe, chain.y0, chain.lxs, y1, chain.k))
+        events.append(("close", index, reason, line, order.index(index), len(order)))
+        if late:
+            table[index] = "closing"
+            closing.append(index)
+        else:
+            release(index)
+
+    def chains():
+        return [(index, chain) for index, chain in enumerate(table) if isinstance(chain, model._Chain)]
+
+    for token in tokens:
+        if token[0] == "RUN":
+            _, xs, xe, _, run_class = token
+            full = not free
+            passed_before = passed
+            passed = []
+            for index, chain in chains():
+                if chain.prev and chain.lxe + 1 < xs:
+                    close(index, "pass", late=fault == "late_pass")
+                    passed.append(index)
+            for _, chain in chains():
+                if (chain.prev and xs <= chain.lxe + 1 and xe + 1 >= chain.lxs
+                        and model._near_class(run_class, chain.k)):
+                    chain.lxs, chain.lxe, chain.prev, chain.cur = xs, xe, False, True
+                    break
+            else:
+                victims = [index for index in order if isinstance(table[index], model._Chain)]
+                if not free and not victims:
+                    events.append(("lost", xs, line))
+                elif not free:
+                    close(victims[0], "evict")
+                if free:
+                    index = heapq.heappop(free)
+                    table[index] = model._Chain(xs, xe, line, run_class)
+                    order.append(index)
+                    events.append(("open", index, line, full and index in passed, index in passed_before))
+            while closing:
+                release(closing.pop())
+        elif token[0] == "EOL":
+            passed = []
+            ending = [index for index, chain in chains() if chain.prev]
+            events.append(("eol", token[1], len(ending), len(chains())))
+            for index in ending:
+                close(index, "eol", late=fault == "late_eol")
+            for _, chain in chains():
+                chain.prev, chain.cur = chain.cur, False
+            line = token[1] + 1
+        else:
+            while closing:
+                release(closing.pop())
+            for index, _ in chains():
+                close(index, "eof")
+            line = 3
+    return segments, events
+
+
+def run_class_counts(frame):
+    """pixels of each class in every run of a frame, by (xs, y)"""
+    settings = frame["settings"]
+    pixels = np.asarray(frame["rows"])
+    magnitude, classes = model.magnitude_class(*model.gradients(model.smooth(pixels)))
+    labels = model.hysteresis(model.suppress(magnitude, classes), settings)
+    return {(xs, y): np.bincount(classes[y, xs:xe + 1], minlength=8).tolist()
+            for xs, xe, y, _ in model.runs(labels, classes)}
+
+
+def frame_events(frame):
+    """events of one case frame, after checking the trace against the model"""
+    tokens = model.tokens(frame["rows"], frame["settings"])
+    segments, events = chain_events(tokens)
+    assert segments == model.chain_table(tokens, ENTRIES)[0], "chain_events departs from the model"
+    return events
+
+
+def faults_caught(frame, faults):
+    """assert that each fault changes the descriptors of the frame"""
+    tokens = model.tokens(frame["rows"], frame["settings"])
+    for fault in faults:
+        segments, _ = chain_events(tokens, fault)
+        assert model.merge(segments, frame["settings"]) != frame["descriptors"], \
+            f"frame {frame['width']}x{frame['height']} passes with the fault: {FAULTS[fault]}"
+
+
 # images
+def padded(width):
+    """the frame width, a multiple of 16, that holds WIDTH pixels"""
+    return 16 * -(-width // 16)
+
+
 def canvas(width, height, level):
     return np.full((height, width), float(level))
 
@@ -440,8 +582,56 @@ def overflow():
     case.pixel_gaps(GAPS_RANDOM)
     case.seg_ready(READY_RANDOM)
     case.pixels(beats_of(crowded) + beats_of(sparse) + beats_of(dense))
+
+    # a long edge opened first, dashes beside it reopening the same few entries, then a bank of bars
+    # whose tops step down until the table overflows
+    bars = ENTRIES // 2
+    width = padded(62 + 6 * bars)
+    case.configure(width=width, height=72, t_low=40, t_high=100, min_length=2, merge_dx=0, merge_dy=0)
+    case.commit()
+    ordered = canvas(width, 72, 30)
+    fill_box(ordered, 0, 0, 8, 40, 190)
+    for y in range(4, 66, 4):
+        for column in range(4):
+            fill_box(ordered, 14 + 9 * column, y, 19 + 9 * column, y + 2, 200)
+    for bar in range(bars):
+        fill_box(ordered, 54 + 6 * bar, 46 + bar // 2, 57 + 6 * bar, 72, 200)
+    add_noise(ordered, rng, 2)
+    case.pixels(beats_of(ordered))
+
+    # bars start one line apart, so the open count climbs two a line while a dash at the right end
+    # closes one of the newest chains; a lone edge on the left in the second frame moves the dash
+    # to the other queue positions
+    width = padded(30 + 7 * bars)
+    height = bars + 12
+    case.configure(width=width, height=height)
+    case.commit()
+    for lone in (False, True):
+        climbing = canvas(width, height, 30)
+        if lone:
+            climbing[:, :7] = 150
+        for bar in range(bars):
+            climbing[4 + bar:, 12 + 7 * bar:15 + 7 * bar] = 210
+        for y in range(3, height - 4, 2):
+            climbing[y, 14 + 7 * bars:22 + 7 * bars] = 200
+        add_noise(climbing, random.Random(7), 1)
+        case.pixels(beats_of(climbing))
     case.finish()
-    assert [f["evicted"] for f in case.frames] == [True, False, True], case.summary()
+    assert [f["evicted"] for f in case.frames] == [True, False, True, True, True, True], case.summary()
+    positions = set()
+    for frame in case.frames[4:]:
+        events = frame_events(frame)
+        positions |= {e[4] for e in events if e[0] == "close" and e[2] != "eof" and e[5] - e[4] <= 4}
+    assert positions >= set(range(ENTRIES - 2)), sorted(set(range(ENTRIES)) - positions)
+
+    events = frame_events(case.frames[3])
+    first = events.index(next(e for e in events if e[0] == "open"))
+    last = events.index(next(e for e in events[first:] if e[0] == "close" and e[1] == events[first][1]))
+    reopened = [e for e in events[first:last] if e[0] == "open"]
+    evictions = [e for e in events[last:] if e[0] == "close" and e[2] == "evict"]
+    assert len(reopened) > ENTRIES and len({e[1] for e in reopened}) < 16 and evictions, case.summary()
+    assert not [e for e in events[:last] if e[0] == "close" and e[2] == "evict"], case.summary()
+    faults_caught(case.frames[3], ["stale_order"])
     return case
 
 
@@ -530,13 +720,53 @@ def malformed():
     cut = line_start(10) + 30
     frame[cut - 1] = (40, 0, 1)
     case.pixels(frame[:cut] + frame[line_start(11):])
+
+    # the narrowest lines, frames back to back at one pixel per clock
+    case.pixel_gaps(GAPS_NONE)
+    case.seg_ready(READY_ALWAYS)
+    for narrow in (32, 48):
+        case.configure(width=narrow, height=20, t_low=40, t_high=100, min_length=3)
+        case.commit()
+        beats = []
+        for _ in range(3):
+            beats += beats_of(scene(rng, narrow, 20, lines=3, noise=4))
+        case.full_rate(True)
+        case.pixels(beats)
+        case.pixel_wait()
+        case.full_rate(False)
+
+    # short, long and cut lines with no gap between pixels, so pixels queue at the input during fills
+    case.configure(width=width, height=height, t_low=40, t_high=100, min_length=4)
+    case.commit()
+
+    def shorten(frame, line, x):
+        start = line_start(line)
+        frame[start + x] = (frame[start + x][0], frame[start + x][1], 1)
+        del frame[start + x + 1:start + width]
+
+    frame = picture()
+    for line, x in ((7, 0), (4, 45), (3, 20)):
+        shorten(frame, line, x)
+    beats = frame
+    frame = picture()
+    end = line_start(5) + width - 1
+    frame[end] = (frame[end][0], 0, 0)
+    beats += frame[:end + 1] + [(rng.randint(0, 255), 0, int(i == 2)) for i in range(3)] + frame[end + 1:]
+    beats += picture()[:line_start(9) + 20]
+    frame = picture()
+    shorten(frame, 4, 30)
+    beats += frame[:line_start(5) - width + 31] + picture()
+    case.pixels(beats)
     case.drain()
     case.finish()
     flags = [f["malformed"] for f in case.frames]
     heights = [f["height"] for f in case.frames]
-    assert flags == [True, True, True, True, True, True, True, False, True, False, True], case.summary()
-    assert heights == [24, 24, 24, 10, 13, 15, 4, 24, 24, 24, 24], case.summary()
-    assert case.frames[-1]["count"] > 0, case.summary()
+    assert flags == [True, True, True, True, True, True, True, False, True, False, True] + [False] * 6 \
+        + [True, True, True, True, False], case.summary()
+    assert heights == [24, 24, 24, 10, 13, 15, 4, 24, 24, 24, 24] + [20] * 6 + [24, 24, 10, 5, 24], \
+        case.summary()
+    assert case.frames[10]["count"] > 0, case.summary()
+    assert all(f["count"] > 0 for f in case.frames[11:17]), case.summary()
     return case
 
 
@@ -703,9 +933,51 @@ def settings():
     wide[14:24, 300:360] += 110
     case.pixels(beats_of(wide))
     case.drain()
+
+    # three frames in flight behind a held segment stream, the last two differing only in MIN_LENGTH
+    case.seg_ready(READY_HOLD, 40000)
+    case.configure(width=64, height=24, t_low=50, t_high=110, min_length=24, merge_dx=2, merge_dy=2)
+    case.commit()
+    case.pixels(picture(64, 24))
+    case.configure(width=32, height=27, t_low=40, t_high=90, min_length=10)
+    case.commit()
+    upright = canvas(32, 27, 40)
+    fill_box(upright, 16, 0, 32, 27, 180)
+    case.pixels(beats_of(upright))
+    case.configure(min_length=30)
+    case.commit()
+    case.pixels(beats_of(upright))
+    case.pixel_wait()
+    case.check(5)
+    case.seg_ready(READY_ALWAYS)
+    case.drain()
+
+    # two commits while the main domain is held in reset, the second one deferred
+    case.arm_reset(0, hold=True)
+    case.configure(width=96, height=24, t_low=45, t_high=95, min_length=5, merge_dx=4, merge_dy=3)
+    case.commit(wait=False)
+    case.configure(width=80, height=20, t_low=70, t_high=140, min_length=11, merge_dx=1, merge_dy=1)
+    case.commit(wait=False)
+    case.release_reset()
+    case.phase()
+    case.sync()
+    case.seg_ready(READY_PULSES)
+    soft = scene(random.Random(2), 80, 20, lines=9, noise=5, boxes=2)
+    case.pixels(beats_of(40 + (soft - 40) * 0.3))
+    case.drain()
     case.finish()
-    assert [f["tag"] for f in case.frames] == [1, 2, 4, 6, 7], case.summary()
+    assert [f["tag"] for f in case.frames] == [1, 2, 4, 6, 7, 8, 9, 10, 12], case.summary()
     assert case.frames[4]["count"] >= 1, case.summary()
+    assert [f["count"] for f in case.frames[6:8]] == [1, 0], case.summary()
+    assert case.frames[6]["descriptors"][0] >> 3 & 0x1FFF == 20, case.summary()
+
+    # the frame after the held reset under the first set, or under the second with some fields of the first
+    last = case.frames[8]
+    first_set = settings_from({**REGISTER_RESET, **registers_for(width=96, height=24, t_low=45, t_high=95,
+                                                                   min_length=5, merge_dx=4, merge_dy=3)}, 11)
+    for fields in (("t_low", "t_high"), ("min_length",), ("merge_dx", "merge_dy")):
+        mixed = dataclasses.replace(last["settings"], **{name: getattr(first_set, name) for name in fields})
+        assert model.detect(last["rows"], mixed, ENTRIES)[0] != last["descriptors"], fields
 
     # a frame run under its neighbour's thresholds and lengths must give another list
     for index in range(len(case.frames)):
@@ -740,9 +1012,56 @@ def back_to_back_opens():
             case.seg_ready(READY_HOLD, 900)
             case.pixels(beats[part * step:(part + 1) * step if part < 3 else len(beats)])
             case.pixel_wait()
+
+    # thin bars fill the table exactly (for an odd count, one more bar sits on the left border, where
+    # only its right edge is seen). A gap across all of them closes every entry at one end of line.
+    # Then all but the last eight bars end on the line where the next one moves right, so its run
+    # passes their chains and opens in the first entry they free.
+    count = ENTRIES // 2
+    moved = count - 8
+    width = padded(26 + 7 * count)
+    case.configure(width=width, height=36, t_low=60, t_high=120)
+    case.commit()
+    bars = canvas(width, 36, 30)
+    if ENTRIES % 2:
+        bars[:, 2:5] = 210
+    for bar in range(count):
+        x = 12 + 7 * bar + (6 if bar > moved else 0)
+        if bar == moved:
+            bars[:26, x:x + 3] = 210
+            bars[26:, x + 5:x + 8] = 210
+        else:
+            bars[:, x:x + 3] = 210
+    bars[26:, :10 + 7 * moved] = 30
+    bars[12:14, :] = 30
+    beats = beats_of(bars)
+    case.seg_ready(READY_ALWAYS)
+    case.full_rate(True)
+    case.pixels(beats)
+    case.pixel_wait()
+    case.full_rate(False)
+
+    # the same frame with the segment stream held until the run queue backs up, so runs reach the
+    # table back to back after each mass close
+    case.seg_ready(READY_HOLD, 6000)
+    case.pixels(beats[:20 * width])
+    case.pixel_wait()
+    case.seg_ready(READY_HOLD, 5000)
+    case.pixels(beats[20 * width:])
     case.drain()
     case.finish()
-    assert [f["evicted"] for f in case.frames] == [False, True], case.summary()
+    assert [f["evicted"] for f in case.frames] == [False, True, True, True], case.summary()
+    assert case.frames[2]["descriptors"] == case.frames[3]["descriptors"]
+
+    events = frame_events(case.frames[2])
+    emptied = [i for i, e in enumerate(events) if e[0] == "eol" and e[2] == e[3] == ENTRIES]
+    assert emptied, case.summary()
+    evictions = [e for e in events if e[0] == "close" and e[2] == "evict"]
+    following = next(e for e in events[emptied[0] + 1:] if e[0] == "open" or e in evictions)
+    assert following[:2] == ("open", 0), following
+    assert any(e[0] == "open" and e[3] for e in events), "no run opens in an entry that it freed"
+    assert any(e[0] == "open" and e[4] for e in events), "no run opens in an entry that the run before freed"
+    faults_caught(case.frames[2], ["late_pass", "late_eol"])
     return case
 
 
@@ -756,7 +1075,32 @@ def ramp():
     level = 40 + 18 * np.clip(ys - 3, 0, 9)
     sloped = 18 * np.clip(ys - 18 - xs * 6 / 3840, 0, 9)
     case.pixels(beats_of(level - sloped))
+
+    # a short horizontal step on two ramps of different slope, so the step's run has a majority of
+    # one class and nine pixels or more of the next; one frame for each majority class from 2 to 6
+    case.configure(width=80, height=16, t_low=30, t_high=60, min_length=2)
+    case.commit()
+    for rise, start, slopes in ((20, 20, [(14, 0), (10, 3)]), (20, 20, [(10, 3), (12, 6)]),
+                                  (20, 215, [(10, -3), (12, -6)]), (20, 20, [(10, 10), (12, 3)]),
+                                  (30, 205, [(10, -6), (12, 0)])):
+        levels = np.full(80, float(start))
+        x = 12
+        for length, slope in slopes:
+            levels[x:x + length] = start + slope * np.arange(length)
+            start += slope * length
+            x += length
+        levels[x:] = start
+        step = np.tile(levels, (16, 1))
+        step[8:, 12:x] += rise
+        case.pixels(beats_of(step))
     case.finish()
+    majorities = set()
+    for frame in case.frames[1:]:
+        for counts in run_class_counts(frame).values():
+            ranked = sorted(range(8), key=lambda k: (-counts[k], k))
+            if counts[ranked[0]] >= 10 and counts[ranked[1]] >= 9:
+                majorities.add(ranked[0])
+    assert majorities >= {2, 3, 4, 5, 6}, sorted(majorities)
     descriptors = case.frames[0]["descriptors"]
     lengths = [w >> 3 & 0x1FFF for w in descriptors]
     spans = [(w >> 16 & 0xFFF) - (w >> 40 & 0xFFF) for w in descriptors]
@@ -769,11 +1113,12 @@ def last_line():
     rng = random.Random(21)
     case = Case("last_line")
 
-    # the tallest frame, with an edge down to its last interior line
+    # the tallest frame, with an edge down to its last interior line that leans far enough to
+    # set bit 12 of the length
     case.configure(width=32, height=4095, min_length=4)
     case.commit()
     tall = canvas(32, 4095, 30)
-    fill_box(tall, 18, 0, 32, 4095, 170)
+    fill_side(tall, 14, 0, 27, 4094, 170)
     for top in range(40, 4000, 230):
         draw_line(tall, 3, top, 12, top + 90, 1.0, 220)
     add_noise(tall, rng, 3)
@@ -800,6 +1145,7 @@ def last_line():
     assert first["descriptors"] == second["descriptors"]
     assert any((w >> 16 & 0xFFF) == height - 4 for w in first["descriptors"]), case.summary()
     assert any((w >> 16 & 0xFFF) == 4091 for w in tall["descriptors"]), case.summary()
+    assert max(w >> 3 & 0x1FFF for w in tall["descriptors"]) > 4095, case.summary()
     return case
 
 
