@@ -17,8 +17,11 @@ the reset pin low. Neighbours that leave reset before the block must therefore
 ignore its valid and ready outputs for those two cycles, or leave reset after
 it.
 
-After ``rst_n`` is released the block fetches its settings from the ring
-domain before it raises ``s_axis_pix_tready``. If the ring domain is still in
+At power-up ``rst_n`` must stay low until ``ring_clk`` has made four rising
+edges with ``ring_rst_n`` low, so that the ring domain is in reset before
+the main domain asks it for settings. After ``rst_n`` is released the block
+fetches its settings from the ring domain before it raises
+``s_axis_pix_tready``. If the ring domain is still in
 reset, the pixel stream waits for it.
 
 Programming

@@ -214,6 +214,15 @@ the domain takes or offers a transfer, and every valid and ready output of
 the domain is low. The clock must run while the pin is low, for at least four
 cycles.
 
+At power-up every register starts unknown, so the outputs are unknown until
+the second rising edge of their clock with the pin low, and whatever a
+neighbour takes at those first two edges is meaningless. The ring domain must
+be in reset before the main domain leaves it: ``rst_n`` is released only
+after ``ring_clk`` has made four rising edges with ``ring_rst_n`` low.
+Otherwise the main domain can take a set from a ring domain that has not yet
+been reset. After power-up either pin can be asserted and released alone at
+any time.
+
 ============================  ============================================================
 event                         outcome
 ============================  ============================================================

@@ -19,3 +19,24 @@ sdc = ["constraints/dorab_lsd.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dorab_lsd.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ring_rst_n"]
+reason = "reset pins, asynchronous at the block, each sampled by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request", "u_config_cdc.acknowledge", "u_config_cdc.reload"]
+reason = "four-phase commit handshake and the reload level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.held"]
+reason = "held settings change only while both handshakes are idle and are taken through a clock gate enabled from the synchronized request"

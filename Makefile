@@ -1,0 +1,87 @@
+NUM_CORES ?= 4
+export NUM_CORES
+
+OPENROAD = openroad -exit -no_init -threads $(NUM_CORES) -log
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/build/orfs \
+	DONT_USE_CELLS="$$(cat build/tech/dont_use.txt)"
+ORFS_RESULTS = build/orfs/results/asap7/dorab_lsd/base
+KIT = $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+RTL = $(sort $(wildcard rtl/*.sv))
+TECH = $(addprefix build/tech/,files.tcl cells.tcl layers.tcl m7_bands.tcl tracks.tcl rc.tcl dont_use.txt)
+STAGE_COMMON = flow/setup.tcl flow/names.tcl constraints/dorab_lsd.func.sdc $(TECH)
+
+.DELETE_ON_ERROR:
+.PHONY: all tech synth floorplan pdn place cts route eco final ci-flow check-floorplan FORCE
+
+all: place
+
+# Each stage depends on a stamp that holds the hash of its inputs. The stamp
+# is rewritten only when that hash changes, so a stage reruns on a change of
+# content and never on a change of date alone.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+build/stamps/tech.sha: scripts/tech_setup.tcl $(KIT)/lef/asap7_tech_1x_201209.lef \
+		$(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl FORCE
+	$(stamp)
+
+build/stamps/synth.sha: design.json $(RTL) flow/config.mk build/tech/dont_use.txt FORCE
+	$(stamp)
+
+build/stamps/floorplan.sha: flow/floorplan.tcl $(STAGE_COMMON) build/flow/1_synth.v FORCE
+	$(stamp)
+
+build/stamps/pdn.sha: flow/pdn.tcl $(STAGE_COMMON) build/flow/2_floorplan.odb FORCE
+	$(stamp)
+
+build/stamps/place.sha: flow/place.tcl $(STAGE_COMMON) build/flow/3_pdn.odb FORCE
+	$(stamp)
+
+# technology set-up
+tech: $(TECH)
+
+$(TECH) &: build/stamps/tech.sha
+	tclsh scripts/tech_setup.tcl build/tech
+
+# synthesis
+synth: build/flow/1_synth.v
+
+build/flow/1_synth.v: build/stamps/synth.sha
+	@mkdir -p build/flow/reports
+	$(ORFS) clean_synth
+	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	cp build/orfs/reports/asap7/dorab_lsd/base/synth_stat.txt build/flow/reports/1_synth_stat.txt
+
+# floorplan, power grid, placement
+floorplan: build/flow/2_floorplan.odb
+pdn: build/flow/3_pdn.odb
+place: build/flow/4_place.odb
+
+build/flow/2_floorplan.odb: build/stamps/floorplan.sha
+	$(OPENROAD) build/flow/2_floorplan.log flow/floorplan.tcl
+
+build/flow/3_pdn.odb: build/stamps/pdn.sha
+	$(OPENROAD) build/flow/3_pdn.log flow/pdn.tcl
+
+build/flow/4_place.odb: build/stamps/place.sha
+	$(OPENROAD) build/flow/4_place.log flow/place.tcl
+	$(PYTHON_EXE) scripts/layout_image.py build/flow/4_place.def build/flow/4_place.png
+
+# later stages
+cts route eco final:
+	@echo "$@: this stage has no script yet; the flow ends at placement" >&2
+	@exit 1
+
+check-floorplan: build/flow/2_floorplan.odb build/flow/4_place.odb
+	CHECK_DB=build/flow/2_floorplan.odb $(OPENROAD) build/flow/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_DB=build/flow/4_place.odb $(OPENROAD) build/flow/check_place.log scripts/check_floorplan.tcl
+
+ci-flow:
+	bash scripts/ci_flow.sh

@@ -1,0 +1,73 @@
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+
+# ring_clk
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# uncertainty and derates
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM models have a typical view only, so their own delays get 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# scan shift
+# scan_en is held high, so every flop takes its scan input and every clock
+# gate passes the clock.
+set_case_analysis 1 [get_ports scan_en]
+
+# drive, load and slew
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 4 [all_inputs]
+
+# Kept 70 ps under the kit's 320 ps, so that slews after extraction stay
+# inside the SS tables.
+set_max_transition 250 [current_design]
+
+# port budgets against the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_arrival [at_mean_arrival clk]
+set ring_arrival [at_mean_arrival ring_clk]
+
+# tester side
+# Every port is budgeted at 40% of its clock's 10 ns period.
+set clk_inputs [get_ports {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tuser s_axis_pix_tlast m_axis_seg_tready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set clk_outputs [get_ports {s_axis_pix_tready m_axis_seg_tdata[*] m_axis_seg_tvalid m_axis_seg_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$clk_arrival -max 4000 $clk_inputs
+set_input_delay {*}$clk_arrival -min 0 $clk_inputs
+set_output_delay {*}$clk_arrival -max 4000 $clk_outputs
+set_output_delay {*}$clk_arrival -min 0 $clk_outputs
+
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid ring_out_ready scan_in[8]}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid ring_in_ready scan_out[8]}]
+set_input_delay {*}$ring_arrival -max 4000 $ring_inputs
+set_input_delay {*}$ring_arrival -min 0 $ring_inputs
+set_output_delay {*}$ring_arrival -max 4000 $ring_outputs
+set_output_delay {*}$ring_arrival -min 0 $ring_outputs
+
+# resets
+# rst_n and ring_rst_n are asynchronous at the pins and reach only the first
+# stage of their synchronizers. The input delay gives each pin its clock for
+# the checks, and the bound of one clock period governs, with no hold check.
+set_input_delay {*}$clk_arrival 4000 [get_ports rst_n]
+set_input_delay {*}$ring_arrival 4000 [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# configuration crossing
+# The same bounds as in functional mode, one functional clk period, because
+# the crossing does not change with the mode. The two clocks are
+# asynchronous, so these paths have no hold relation.
+set ring_to_main [get_pins {u_config_cdc.u_request_sync.stage0*/D u_config_cdc.settings_next*/D}]
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to $ring_to_main
+set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_main
+set main_to_ring [get_pins {u_config_cdc.u_acknowledge_sync.stage0*/D u_config_cdc.u_reload_sync.stage0*/D}]
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to $main_to_ring
+set_false_path -hold -from [get_clocks clk] -to $main_to_ring

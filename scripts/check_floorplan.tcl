@@ -1,0 +1,487 @@
+# usage: openroad -exit scripts/check_floorplan.tcl
+# CHECK_DB names the database, the floorplan's or a placed one.
+
+source build/tech/cells.tcl
+source build/tech/layers.tcl
+source build/tech/m7_bands.tcl
+source flow/names.tcl
+
+if {![info exists ::env(CHECK_DB)]} {
+    puts "FAIL CHECK_DB is not set"
+    exit 1
+}
+set check_db $::env(CHECK_DB)
+
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+proc pass {message} {
+    puts "ok   $message"
+}
+
+proc microns {dbu} {
+    return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Specification targets
+set target_utilization 54.0
+set target_aspect 1.6
+set minimum_halo 1.0
+set macro_order {
+    luma_ram0 MY luma_ram1 R0 smooth_ram0 MY smooth_ram1 R0
+    mag_ram0 MY mag_ram1 R0 mag_ram2 MY mag_ram3 R0 label_ram MY
+}
+set edges {
+    west {clk rst_n ring_clk ring_rst_n s_axis_pix_* ring_in_* ring_out_*}
+    east {m_axis_seg_*}
+    south {scan_en scan_in* scan_out*}
+}
+
+# the flow settings
+if {[lindex $signal_layers end] ne "M7"} {
+    fail "signal layers end at [lindex $signal_layers end], not M7"
+}
+if {[lindex $clock_layers end] ne "M7"} {
+    fail "clock layers end at [lindex $clock_layers end], not M7"
+}
+if {$supply_only_layers ne {M8 M9}} {
+    fail "supply-only layers are $supply_only_layers, not M8 M9"
+}
+if {3 * $m7_band_tracks < $m7_band_period} {
+    fail "M7 bands hold $m7_band_tracks of every $m7_band_period tracks, under one third"
+}
+
+if {![file exists $check_db]} {
+    fail "missing $check_db"
+    puts "$failures failed"
+    exit 1
+}
+read_db $check_db
+set db [ord::get_db]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# The floorplan holds no scan flop yet, a placed database holds every one.
+set placed 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set placed 1
+        break
+    }
+}
+puts "     [expr {$placed ? "placed" : "floorplan"}] database $check_db"
+
+# utilization, counted after the scan swap
+array set scan_twin $scan_pairs
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    if {[info exists scan_twin([$master getName])]} {
+        set master [$db findMaster $scan_twin([$master getName])]
+    }
+    set used [expr {$used + [area $master]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilization [expr {100.0 * $used / $core_area}]
+if {$placed} {
+    pass [format "placed utilization %.2f%%" $utilization]
+} elseif {abs($utilization - $target_utilization) > 1.0} {
+    fail [format "floorplan utilization %.2f%%, target %.0f%% within a point" $utilization $target_utilization]
+} else {
+    pass [format "floorplan utilization %.2f%%" $utilization]
+}
+
+# outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - $target_aspect) > 0.02} {
+    fail [format "outline aspect %.3f, target %.1f" $aspect $target_aspect]
+} else {
+    pass [format "outline %.3f x %.3f um, aspect %.3f" [microns [$die dx]] [microns [$die dy]] $aspect]
+}
+
+# macros
+set before $failures
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {![regexp $macro_role_pattern [$inst getName] -> role]} {
+        fail "macro [$inst getName] has no line-buffer role"
+        continue
+    }
+    set macro($role) $inst
+}
+set previous_x1 ""
+foreach {role orientation} $macro_order {
+    if {![info exists macro($role)]} {
+        fail "no macro for $role"
+        continue
+    }
+    set inst $macro($role)
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ne $orientation} {
+        fail "$name is [$inst getOrient], expected $orientation"
+    }
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+        fail "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box yMax] != [$core yMax]} {
+        fail "$name top at [microns [$box yMax]] um, not flush with the core's north edge at [microns [$core yMax]] um"
+    }
+    if {$previous_x1 ne "" && [$box xMin] < $previous_x1} {
+        fail "$name is out of the west-to-east pipeline order"
+    }
+    set previous_x1 [$box xMax]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name reaches outside the core"
+    }
+    foreach {other -} $macro_order {
+        if {$other ne $role && [info exists macro($other)]} {
+            set other_box [$macro($other) getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin]
+                && [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+                fail "$name overlaps [$macro($other) getName]"
+            }
+        }
+    }
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+        fail "$name has no halo"
+    } elseif {min([$halo xMin], [$halo yMin], [$halo xMax], [$halo yMax]) < $minimum_halo * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+        fail "$name halo is under $minimum_halo um"
+    }
+    set keep_out [list [expr {[$box xMin] - 1}] [expr {[$box yMin] - 1}] [expr {[$box xMax] + 1}] [expr {[$box yMax] + 1}]]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < [lindex $keep_out 2] && [$row_box xMax] > [lindex $keep_out 0]
+            && [$row_box yMin] < [lindex $keep_out 3] && [$row_box yMax] > [lindex $keep_out 1]} {
+            fail "row [$row getName] reaches under $name"
+            break
+        }
+    }
+}
+if {$failures == $before} {
+    pass "macros inside the core, apart, in one row, flush north, in pipeline order, fixed, with halos"
+}
+
+# pins
+array set side_of {}
+foreach {edge patterns} $edges {
+    foreach pattern $patterns {
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                set side_of([$bterm getName]) $edge
+            }
+        }
+    }
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ni $supply_only_layers} {
+                    fail "supply pin $name on [[$box getTechLayer] getName]"
+                }
+            }
+        }
+        continue
+    }
+    if {![info exists side_of($name)]} {
+        fail "port $name belongs to no edge"
+        incr misplaced
+        continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+    }
+    if {![llength $boxes]} {
+        fail "port $name has no pin shape"
+        incr misplaced
+        continue
+    }
+    foreach box $boxes {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $signal_layers} {
+            fail "port $name on $layer"
+        }
+        switch $side_of($name) {
+            west {set on_edge [expr {[$box xMin] == [$die xMin]}]}
+            east {set on_edge [expr {[$box xMax] == [$die xMax]}]}
+            south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
+        }
+        if {!$on_edge} {
+            fail "port $name is not on the $side_of($name) edge"
+            incr misplaced
+        }
+    }
+}
+if {!$misplaced} {
+    pass "every port on its edge"
+}
+
+# M7 reservation
+# A band is covered when an M7 blockage spans its full width and height, and
+# nothing of the block (wires, vias, pins or cell geometry) reaches into it.
+set dbu_per_micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set pitch [expr {round($m7_pitch * $dbu_per_micron)}]
+set offset [expr {round($m7_offset * $dbu_per_micron)}]
+set half_width [expr {round($m7_width * $dbu_per_micron) / 2}]
+set bands {}
+for {set first $m7_band_first} {1} {incr first $m7_band_period} {
+    set x0 [expr {$offset + $first * $pitch - $half_width}]
+    set x1 [expr {$offset + ($first + $m7_band_tracks - 1) * $pitch + $half_width}]
+    if {$x0 >= [$die xMax]} {
+        break
+    }
+    lappend bands [list $x0 [expr {min($x1, [$die xMax])}]]
+}
+set tracks [expr {([$die xMax] - $offset) / $pitch + 1}]
+set reserved 0
+foreach band $bands {
+    lassign $band x0 x1
+    incr reserved [expr {($x1 - $x0 + 2 * $half_width) / $pitch}]
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq "M7" && [$box xMin] <= $x0 && [$box xMax] >= $x1
+            && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail "M7 band [microns $x0]-[microns $x1] um has no full blockage"
+    }
+}
+if {3 * $reserved < $tracks} {
+    fail "$reserved of $tracks M7 tracks reserved, under one third"
+} else {
+    pass "$reserved of $tracks M7 tracks reserved in [llength $bands] bands"
+}
+
+proc in_band {x0 x1} {
+    global bands
+    foreach band $bands {
+        if {$x0 < [lindex $band 1] && $x1 > [lindex $band 0]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set intrusions 0
+set high_signal 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                foreach shape [$via getBoxes] {
+                    if {[[$shape getTechLayer] getName] eq "M7" && [in_band [$box xMin] [$box xMax]]} {
+                        incr intrusions
+                    }
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M7" && [in_band [$box xMin] [$box xMax]]} {
+                incr intrusions
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL"} {
+                continue
+            }
+            if {[$layer getName] in $supply_only_layers} {
+                incr high_signal
+            }
+            if {[$layer getName] eq "M7" && [in_band [$shape xMin] [$shape xMax]]} {
+                incr intrusions
+            }
+        }
+    }
+}
+# No kit cell or macro draws on M7 today. Should one appear, its whole
+# outline counts as M7 geometry.
+set m7_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set shapes [$master getObstructions]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                lappend shapes {*}[$mpin getGeometry]
+            }
+        }
+        foreach shape $shapes {
+            set layer [$shape getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] eq "M7"} {
+                lappend m7_masters [$master getName]
+                break
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $m7_masters} {
+        set box [$inst getBBox]
+        if {[in_band [$box xMin] [$box xMax]]} {
+            incr intrusions
+        }
+    }
+}
+if {$intrusions} {
+    fail "$intrusions shapes of the block inside the M7 bands"
+} else {
+    pass "no shape of the block inside the M7 bands"
+}
+if {$high_signal} {
+    fail "$high_signal signal shapes on M8 or M9"
+} else {
+    pass "no signal shape on M8 or M9"
+}
+
+if {!$placed} {
+    puts "$failures failed"
+    exit [expr {$failures ? 1 : 0}]
+}
+
+# scan chains
+# Each chain is walked backwards, from its scan output through buffers to the
+# last flop, then from every flop's scan input to the flop or port before it.
+proc driver_through_buffers {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list none ""]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match SDFH* $master]} {
+            return [list flop $inst]
+        } else {
+            return [list cell $inst]
+        }
+    }
+    return [list none ""]
+}
+
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set next "NULL"
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set inst [$candidate getInst]
+                foreach pin {CLK A} {
+                    set next [$inst findITerm $pin]
+                    if {$next ne "NULL"} {
+                        break
+                    }
+                }
+            }
+        }
+        if {$next eq "NULL"} {
+            return ""
+        }
+        set net [$next getNet]
+    }
+    return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan_flops
+        if {[regexp $sync_flop_pattern [$inst getName]]} {
+            fail "synchronizer flop [$inst getName] is a scan flop"
+        }
+    } elseif {[string match DFF* $master] && ![regexp $sync_flop_pattern [$inst getName]]} {
+        fail "[$inst getName] is a $master outside any synchronizer, so scan misses it"
+    }
+}
+
+set before $failures
+set chains 0
+set chained 0
+set lengths {}
+for {set chain 0} {1} {incr chain} {
+    set output [$block findBTerm scan_out\[$chain\]]
+    if {$output eq "NULL"} {
+        break
+    }
+    incr chains
+    set expected_clock [expr {$chain == 8 ? "ring_clk" : "clk"}]
+    lassign [driver_through_buffers [$output getNet]] kind item
+    set length 0
+    set seen {}
+    while {$kind eq "flop"} {
+        if {[dict exists $seen [$item getName]]} {
+            fail "chain $chain loops at [$item getName]"
+            break
+        }
+        dict set seen [$item getName] 1
+        incr length
+        set source [clock_source [$item findITerm CLK]]
+        if {$source ne $expected_clock} {
+            fail "chain $chain holds [$item getName] clocked from '$source'"
+        }
+        lassign [driver_through_buffers [[$item findITerm SI] getNet]] kind item
+    }
+    if {$kind ne "port" || $item ne "scan_in\[$chain\]"} {
+        fail "chain $chain from scan_out\[$chain\] reaches $kind '[expr {$kind in {flop cell} ? [$item getName] : $item}]' after $length flops, not scan_in\[$chain\]"
+    }
+    incr chained $length
+    lappend lengths $length
+}
+if {$chains != 9} {
+    fail "$chains scan chains, expected 9"
+}
+if {$chained != $scan_flops} {
+    fail "$chained flops on chains, $scan_flops scan flops in the design"
+}
+set clk_lengths [lrange $lengths 0 7]
+if {[llength $clk_lengths] == 8 && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
+    fail "clk chains unbalanced: $clk_lengths"
+}
+if {$failures == $before} {
+    pass "scan chains $lengths"
+} else {
+    puts "     scan chains $lengths"
+}
+
+puts "$failures failed"
+exit [expr {$failures ? 1 : 0}]
