@@ -1,0 +1,60 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at SS (0.63 V,
+100 C) with 5% derates and 35 ps setup uncertainty; before the clock tree it
+is taken with ideal clocks and placement-estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - :doc:`place-01-hierarchical`
+     - ENTRIES 64
+     - placement
+     - -48.3
+     - -94.2
+     - not run
+     - not run
+     - not run
+     - 48,244
+     - 54%
+   * - :doc:`place-02-fence`
+     - ENTRIES 64
+     - detailed placement failed
+     - -88
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 54%
+   * - :doc:`place-03-flat`
+     - ENTRIES 64
+     - placement
+     - +7
+     - 0
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 54%
+   * - :doc:`place-04-entries66`
+     - ENTRIES 66, commit d511ae0
+     - placement
+     - +28.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 49,815
+     - 55.0%
