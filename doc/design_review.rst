@@ -43,7 +43,9 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
        synchronizer output from then on. The two edges before are
        specified.
      - ``main_reset``, ``ring_reset`` (monitor on every handshake from the
-       third edge with the pin low), four-state reset simulation
+       third edge with the pin low), four-state reset simulation, and the
+       gate-level runs from random and all-ones starts with the power-up
+       order of the interface
    * - R4
      - A stale acknowledge after a ring reset is taken for a new commit, so
        the new set is never applied.

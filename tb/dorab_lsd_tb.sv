@@ -264,7 +264,9 @@ module dorab_lsd_tb;
 
   // power-up, then main resets on request
   initial begin
-    repeat (6) @(posedge clk);
+    // the ring pin is held for at least these four edges too, so the ring domain is in reset
+    // before the main domain asks it for settings
+    repeat (4) @(posedge ring_clk);
     reset_random = shuffle(reset_random);
     repeat (reset_random % 6) @(posedge clk);
     reset_random = shuffle(reset_random);
@@ -324,8 +326,10 @@ module dorab_lsd_tb;
 
   always @(posedge clk) begin
     bit guarded;
+    bit power_up;
     logic [67:0] seen;
     cycle++;
+    power_up = cycle <= 2;
 
     if (!rst_n) begin
       main_low_edges++;
@@ -369,7 +373,8 @@ module dorab_lsd_tb;
                        {m_axis_seg_tlast, m_axis_seg_tdata}));
     end
 
-    if (m_axis_seg_tvalid && m_axis_seg_tready && !guarded) begin
+    // whatever is taken at the first two edges after power-up is meaningless
+    if (m_axis_seg_tvalid && m_axis_seg_tready && !guarded && !power_up) begin
       seen = {3'b000, m_axis_seg_tlast, m_axis_seg_tdata};
       if (seg_ptr >= phase_end)
         fail($sformatf("extra item %0d: %s", seg_ptr, describe(seen)));
@@ -500,6 +505,7 @@ module dorab_lsd_tb;
   end
 
   // ring-domain monitor
+  longint ring_cycle = 0;
   int ring_byte_index = 0;
   int ring_ready_run = 0;
   bit ring_stalled = 1'b0;
@@ -507,7 +513,10 @@ module dorab_lsd_tb;
 
   always @(posedge ring_clk) begin
     bit guarded;
+    bit power_up;
     logic [15:0] expected;
+    ring_cycle++;
+    power_up = ring_cycle <= 2;
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -543,7 +552,7 @@ module dorab_lsd_tb;
         fail($sformatf("ring_out_data changed while stalled: held %h now %h", ring_held, ring_out_data));
     end
 
-    if (ring_out_valid && ring_out_ready && !guarded) begin
+    if (ring_out_valid && ring_out_ready && !guarded && !power_up) begin
       if (ring_expected.size() == 0)
         fail($sformatf("unexpected ring byte %h", ring_out_data));
       expected = ring_expected.pop_front();
