@@ -38,5 +38,5 @@ reason = "four-phase commit handshake and the reload level, each through a two-f
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_cdc.held"]
+from = ["u_config_cdc.held", "u_config_cdc.held_tag"]
 reason = "held settings change only while both handshakes are idle and are taken through a clock gate enabled from the synchronized request"
