@@ -14,7 +14,7 @@ TECH = $(addprefix build/tech/,files.tcl cells.tcl layers.tcl m7_bands.tcl track
 STAGE_COMMON = flow/setup.tcl flow/names.tcl constraints/dorab_lsd.func.sdc $(TECH)
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan pdn place cts route eco final ci-flow check-floorplan FORCE
+.PHONY: all tech synth floorplan pdn place cts route eco final signoff scan-sim reset-sim slvt-share ci-flow check-floorplan FORCE
 
 all: place
 
@@ -74,10 +74,54 @@ build/flow/4_place.odb: build/stamps/place.sha
 	$(OPENROAD) build/flow/4_place.log flow/place.tcl
 	$(PYTHON_EXE) scripts/layout_image.py build/flow/4_place.def build/flow/4_place.png
 
-# later stages
-cts route eco final:
-	@echo "$@: this stage has no script yet; the flow ends at placement" >&2
-	@exit 1
+# clock tree, routing, ECO and final views
+cts: build/flow/5_cts.odb
+route: build/flow/6_route.odb
+eco: build/flow/6_eco.odb
+final: build/flow/6_final.odb
+
+build/stamps/cts.sha: flow/cts.tcl $(STAGE_COMMON) build/flow/4_place.odb FORCE
+	$(stamp)
+
+build/stamps/route.sha: flow/route.tcl $(STAGE_COMMON) build/flow/5_cts.odb FORCE
+	$(stamp)
+
+build/stamps/eco.sha: flow/eco.tcl $(STAGE_COMMON) build/flow/6_route.odb FORCE
+	$(stamp)
+
+build/stamps/final.sha: flow/final.tcl $(STAGE_COMMON) build/flow/6_eco.odb FORCE
+	$(stamp)
+
+build/flow/5_cts.odb: build/stamps/cts.sha
+	$(OPENROAD) build/flow/5_cts.log flow/cts.tcl
+
+build/flow/6_route.odb: build/stamps/route.sha
+	$(OPENROAD) build/flow/6_route.log flow/route.tcl
+
+build/flow/6_eco.odb: build/stamps/eco.sha
+	$(OPENROAD) build/flow/6_eco.log flow/eco.tcl
+
+build/flow/6_final.odb: build/stamps/final.sha
+	$(OPENROAD) build/flow/6_final.log flow/final.tcl
+
+# sign-off: the whole run and the project's own scripts
+NETLIST ?= build/flow/6_final.v
+
+signoff: final
+	signoff run signoff/dorab_lsd.toml -j $(NUM_CORES)
+	$(PYTHON_EXE) scripts/scan_shift_sim.py $(NETLIST)
+	$(PYTHON_EXE) scripts/reset_sim.py
+	$(PYTHON_EXE) scripts/slvt_share.py $(NETLIST)
+	CHECK_DB=build/flow/6_final.odb $(OPENROAD) build/flow/check_final.log scripts/check_floorplan.tcl
+
+scan-sim:
+	$(PYTHON_EXE) scripts/scan_shift_sim.py $(NETLIST)
+
+reset-sim:
+	$(PYTHON_EXE) scripts/reset_sim.py
+
+slvt-share:
+	$(PYTHON_EXE) scripts/slvt_share.py $(NETLIST)
 
 check-floorplan: build/flow/2_floorplan.odb build/flow/4_place.odb
 	CHECK_DB=build/flow/2_floorplan.odb $(OPENROAD) build/flow/check_floorplan.log scripts/check_floorplan.tcl

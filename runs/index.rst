@@ -58,3 +58,23 @@ is taken with ideal clocks and placement-estimated wires.
      - not run
      - 49,815
      - 55.0%
+   * - :doc:`cts-01`
+     - ENTRIES 66, commit d511ae0
+     - clock tree
+     - +25.6
+     - 0
+     - +1.0
+     - not run
+     - not run
+     - 60,618
+     - 58%
+   * - :doc:`route-01`
+     - ENTRIES 66, commit d511ae0
+     - global route (repair not finished)
+     - -219.0
+     - -175,200
+     - -55.1 (FF)
+     - 0
+     - not run
+     - 60,618
+     - 58%

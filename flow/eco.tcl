@@ -1,0 +1,130 @@
+set flow_corners {slow fast}
+source flow/setup.tcl
+
+read_db $flow_dir/6_route.odb
+set ::clock_tree_built 1
+finish_loading constraints/dorab_lsd.func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layers {M5 M6}
+limit_routing_layers
+
+set block [ord::get_db_block]
+
+proc slack {corner side} {
+    return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
+}
+
+# The routing stage extracted the block before this session, because
+# extraction drops the router's patches from a database that is then
+# written.
+foreach corner $flow_corners {
+    read_spef -corner $corner $flow_dir/6_route.spef
+}
+
+set setup_before [slack slow max]
+set hold_before [expr {min([slack slow min], [slack fast min])}]
+puts [format "before: setup WNS %.1f ps at slow, hold WNS %.1f ps" $setup_before $hold_before]
+
+set report [open $report_dir/6_eco.rpt w]
+puts $report [format "before: setup WNS %.1f ps at slow, hold WNS %.1f ps" $setup_before $hold_before]
+if {$setup_before >= 0.0 && $hold_before >= 0.0} {
+    puts $report "nothing to fix, 6_eco.odb is a copy of 6_route.odb"
+    close $report
+    file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
+    puts "nothing to fix"
+    exit
+}
+
+# state before the edits
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+proc pins_of {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+    dict set connections [$net getName] [pins_of $net]
+}
+
+# repair
+# Setup first, then hold, each on the extracted parasitics of the routed
+# block. Endpoints that hold repair leaves get a buffer of their own in
+# front of the pin.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+set hold_buffer [lindex $hold_buffers 0]
+set added 0
+for {set round 0} {$round < 2} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        lappend pins [get_property $path endpoint]
+    }
+    if {![llength $pins]} {
+        break
+    }
+    foreach pin $pins {
+        incr added
+        insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+            -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    }
+}
+
+# placement of new and resized cells
+# Unchanged cells are locked, so that only the new and resized ones move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [$inst getMaster]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of touched nets
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {![dict exists $masters $name] || [dict get $masters $name] ne [list [$inst getMaster] [$inst getLocation]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "wires removed from $rerouted nets"
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+detailed_route -output_drc $report_dir/6_eco_drc.rpt \
+    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] -verbose 1
+set violations [detailed_route_num_drvs]
+write_db $flow_dir/6_eco.odb
+if {$violations} {
+    error "ECO routing left $violations violations, see $report_dir/6_eco_drc.rpt"
+}
+if {![design_is_routed]} {
+    error "nets are left unrouted after the ECO"
+}

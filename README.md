@@ -15,16 +15,19 @@ single-port SRAMs, about 48,000 cells, closed at the slow corner (0.63 V,
 The picture is the placed block of run place-04 (SRAMs grey, chain-table
 cells red, other cells blue, M7 bands orange).
 
-**Status: not signed off.** The block has been taken through placement.
-The clock tree, routing, GDS and the full sign-off run are open, and so is
-every target below that needs them.
+**Status: not signed off.** The block has been placed and its clock tree
+built. Global routing shows a large loss of setup slack against the
+placement estimate (route-01), which is being traced through the RC table
+before detailed routing is started. Detailed routing, GDS and the full
+sign-off run are open, and so is every target below that needs them. The
+RTL is not frozen yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +28.7 ps at placement, ideal clocks | place-04 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | not run (no clock tree yet) | |
+| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +28.7 ps at placement (ideal clocks); +25.6 ps after the clock tree; -219 ps at global route before repair | place-04, cts-01, route-01 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +1.0 ps after the clock tree (estimated wires, 8,572 hold buffers); -55.1 ps at FF at global route | cts-01, route-01 |
 | ring clock | 10 ns, asynchronous | constrained; early sign-off passes | place-04 |
 | modes | func and shift | both SDCs pass the early sign-off run | place-04 |
 | port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; early sign-off passes | place-04 |
@@ -35,7 +38,7 @@ every target below that needs them.
 | pins | pixel stream and ring west, segments east | floorplan check passes | place-04 |
 | layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | 1,264 of 3,792 M7 tracks in 79 bands, no block shape inside | place-04 |
 | static IR drop | 2% per rail, 2 mW per SRAM | not run | |
-| RC correlation | placement and global-route R and C within 10% of OpenRCX | not run | |
+| RC correlation | placement and global-route R and C within 10% of OpenRCX | not yet measured; the table is still the platform's | route-01 |
 | stage margins | written per stage, covering the move to sign-off | not written | |
 | scan | full scan, nine chains | 8 x 1,331 on clk, 190 on ring_clk; shift simulation passes on the placed netlist | place-04 |
 
@@ -49,6 +52,8 @@ NumPy, and the sign-off command `signoff`, which is the project's sign-off.
 | command | does |
 |---|---|
 | `make place` | technology set-up, synthesis, floorplan, power grid, placement with scan |
+| `make cts`, `make route`, `make eco`, `make final` | the later stages; route, ECO and final have not yet been run to their end |
+| `make signoff` | every stage, then the whole `signoff run` and the project's own scripts |
 | `make check-floorplan` | holds the floorplan and placed databases to the floorplan and scan rules |
 | `make ci-flow` | the flow part of CI: placement, early sign-off run, floorplan check |
 | `bash .ci/run` | everything CI runs |
