@@ -70,9 +70,9 @@ is taken with ideal clocks and placement-estimated wires.
      - 58%
    * - :doc:`route-01`
      - ENTRIES 66, commit d511ae0
-     - global route (repair not finished)
-     - -219.0
-     - -175,200
+     - global route, setup repaired, hold repair not finished
+     - -219.0 before repair, +10.2 after
+     - -175,200 before repair, 0 after
      - -55.1 (FF)
      - 0
      - not run

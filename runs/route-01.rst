@@ -19,21 +19,32 @@ The global route has no overflow, and most wire lies on the lower layers::
   [INFO GRT-0018] Total wirelength: 689213 um
 
 Setup fell from +25.6 ps with placement-estimated wires to -219 ps with the
-global route's. The repair that follows started from -146.7 ps on 2,017
-endpoints, the worst again in the chain table's entries, and had not ended
-when this record was written. A separate routed trial of the same placement
-showed the same step (+27.3 ps estimated at placement, -282.6 ps at global
-route).
+global route's. With those parasitics ``repair_design`` found slew
+violations that the placement estimate had not shown, and the setup repair
+that followed then took the block back to positive slack with few changes::
 
-The step is far larger than the move from placement to global route should
-cost, so either the placement estimate or the global-route estimate is off.
-Three quarters of the wire is on M2 to M4, where the table's resistance per
-micron is 1.7 to 3.9 times that of M6, while placement estimates every wire
-with one averaged value. The capacitances per micron of the layers differ by
-less than 30%, so the resistance alone may not explain the whole step. This
-was not analysed further.
-The per-layer R and C of the flow's RC table are still the platform's. They
-are being compared with OpenRCX on a routed trial (scripts/rc_correlation.tcl,
-not yet run to completion). Until that comparison shows which estimate is
-right, neither the table nor a stage margin can be set, and detailed routing
-of the full block is not started.
+  [INFO RSZ-0034] Found 389 slew violations.
+  [INFO RSZ-0038] Inserted 729 buffers in 389 nets.
+         0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -146.658 |    -4251.6 |   -73180.8 |   2017 | ...
+      final |       4 |     270 |       30 |      1 |    19 |    +0.0% |   10.232 |    -1000.5 |        0.0 |      0 | ...
+
+The setup repair runs with a 10 ps margin, so +10.2 ps is the margin met.
+Hold repair on global-route parasitics started at -70.4 ps, again on scan
+inputs, and had not ended when this record was written.
+
+Most of the step therefore came from long nets whose slew the placement
+estimate underrated. Three quarters of the wire is on M2 to M4, where the
+table's resistance per micron is 1.7 to 3.9 times that of M6, while placement
+estimates every wire with one averaged value. The per-layer R and C of the
+flow's table are still the platform's. They are to be compared with OpenRCX
+on the routed block before the stage margins are set, and detailed routing
+of the full block has not been started.
+
+=============================  ==============
+point                          setup WNS (ps)
+=============================  ==============
+clock tree, estimated wires    +25.6
+global route, no repair        -219.0
+after repair_design            -146.7
+after repair_timing            +10.2
+=============================  ==============

@@ -16,9 +16,10 @@ The picture is the placed block of run place-04 (SRAMs grey, chain-table
 cells red, other cells blue, M7 bands orange).
 
 **Status: not signed off.** The block has been placed and its clock tree
-built. Global routing shows a large loss of setup slack against the
-placement estimate (route-01), which is being traced through the RC table
-before detailed routing is started. Detailed routing, GDS and the full
+built. At global route the setup slack fell to -219 ps before repair and
+came back to +10.2 ps after slew and timing repair (route-01); hold repair
+there and the RC table's correlation with extraction come next, before
+detailed routing. Detailed routing, GDS and the full
 sign-off run are open, and so is every target below that needs them. The
 RTL is not frozen yet.
 
@@ -26,7 +27,7 @@ RTL is not frozen yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +28.7 ps at placement (ideal clocks); +25.6 ps after the clock tree; -219 ps at global route before repair | place-04, cts-01, route-01 |
+| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +28.7 ps at placement (ideal clocks); +25.6 ps after the clock tree; at global route -219 ps before repair, +10.2 ps after | place-04, cts-01, route-01 |
 | hold at SS and FF, 8 ps uncertainty | >= 0 | +1.0 ps after the clock tree (estimated wires, 8,572 hold buffers); -55.1 ps at FF at global route | cts-01, route-01 |
 | ring clock | 10 ns, asynchronous | constrained; early sign-off passes | place-04 |
 | modes | func and shift | both SDCs pass the early sign-off run | place-04 |
