@@ -27,7 +27,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-build/stamps/tech.sha: scripts/tech_setup.tcl $(KIT)/lef/asap7_tech_1x_201209.lef \
+build/stamps/tech.sha: scripts/tech_setup.tcl flow/rc_table.tcl $(KIT)/lef/asap7_tech_1x_201209.lef \
 		$(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl FORCE
 	$(stamp)
 

@@ -100,10 +100,6 @@ module lsd_chain_table
   logic        is_eof_q;
   logic        is_sof_q;
   logic [38:0] payload_q;
-  logic [11:0] xs_low_q;
-  logic        xs_nonzero_q;
-  logic [12:0] xe_high_q;
-  logic [7:0]  class_mask_q;
   logic [11:0] line_next_q;
 
   run_t        token_run;
@@ -133,10 +129,6 @@ module lsd_chain_table
       is_eof_q <= skid_head.kind == TOKEN_EOF;
       is_sof_q <= skid_head.kind == TOKEN_SOF;
       payload_q <= skid_head.payload;
-      xs_low_q <= token_run.xs - 12'd1;
-      xs_nonzero_q <= token_run.xs != 12'd0;
-      xe_high_q <= {1'b0, token_run.xe} + 13'd1;
-      class_mask_q <= token_class_mask;
       line_next_q <= token_run.y + 12'd1;
     end
   end
@@ -144,6 +136,48 @@ module lsd_chain_table
   run_t run_q;
 
   assign run_q = run_t'(payload_q);
+
+  // compare copies of the token register
+  // the entries' compare with the token closes the table's loop (token register, compare,
+  // first pass and reach, consume, token load) in one cycle. each group of COPY_SPAN entries
+  // reads its own copy of the compare fields, so that no net of that loop fans out to more
+  // than COPY_SPAN entries. keep stops synthesis from merging the equal copies.
+  localparam int COPY_SPAN = 8;
+  localparam int COPIES = (ENTRIES + COPY_SPAN - 1) / COPY_SPAN;
+
+  typedef struct packed {
+    logic        is_run;
+    logic        is_eol;
+    logic        is_eof;
+    logic [11:0] xs_low;
+    logic        xs_nonzero;
+    logic [12:0] xe_high;
+    logic [7:0]  class_mask;
+  } compare_t;
+
+  compare_t compare_next;
+  wire [$bits(compare_t)-1:0] compare_copy [COPIES];
+
+  assign compare_next.is_run = skid_head.kind == TOKEN_RUN;
+  assign compare_next.is_eol = skid_head.kind == TOKEN_EOL;
+  assign compare_next.is_eof = skid_head.kind == TOKEN_EOF;
+  assign compare_next.xs_low = token_run.xs - 12'd1;
+  assign compare_next.xs_nonzero = token_run.xs != 12'd0;
+  assign compare_next.xe_high = {1'b0, token_run.xe} + 13'd1;
+  assign compare_next.class_mask = token_class_mask;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_compare
+    compare_t copy_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (skid_take) begin
+        copy_q <= compare_next;
+      end
+    end
+
+    assign compare_copy[copy] = copy_q;
+  end
 
   // table state outside the entries
   logic [11:0] line_q;
@@ -167,7 +201,10 @@ module lsd_chain_table
   logic swap;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    chain_t data;
+    chain_t   data;
+    compare_t compare;
+
+    assign compare = compare_t'(compare_copy[entry / COPY_SPAN]);
 
     lsd_chain_entry u_entry (
       .clk         (clk),
@@ -176,14 +213,14 @@ module lsd_chain_table
       .run_xs      (run_q.xs),
       .run_xe      (run_q.xe),
       .run_class   (run_q.class_id),
-      .xs_low      (xs_low_q),
-      .xs_nonzero  (xs_nonzero_q),
-      .xe_high     (xe_high_q),
-      .class_mask  (class_mask_q),
+      .xs_low      (compare.xs_low),
+      .xs_nonzero  (compare.xs_nonzero),
+      .xe_high     (compare.xe_high),
+      .class_mask  (compare.class_mask),
       .line        (line_q),
-      .is_run      (is_run_q),
-      .is_eol      (is_eol_q),
-      .is_eof      (is_eof_q),
+      .is_run      (compare.is_run),
+      .is_eol      (compare.is_eol),
+      .is_eof      (compare.is_eof),
       .open_target (open_target[entry]),
       .close_now   (close_now[entry]),
       .extend_now  (extend_now[entry]),

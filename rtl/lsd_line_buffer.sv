@@ -76,12 +76,12 @@ module lsd_line_buffer #(
   // stored lines, shifted by one pixel per slot
   logic                  capture_clk;
   logic [WORD_BITS-1:0]  read_data;
-  logic [PIXEL_BITS-1:0] read_newer [8];
-  logic [PIXEL_BITS-1:0] read_older [8];
-  logic [PIXEL_BITS-1:0] source_newer [8];
-  logic [PIXEL_BITS-1:0] source_older [8];
-  logic [PIXEL_BITS-1:0] stored_newer [8];
-  logic [PIXEL_BITS-1:0] stored_older [8];
+  logic [7:0][PIXEL_BITS-1:0] read_newer;
+  logic [7:0][PIXEL_BITS-1:0] read_older;
+  logic [7:0][PIXEL_BITS-1:0] source_newer;
+  logic [7:0][PIXEL_BITS-1:0] source_older;
+  logic [7:0][PIXEL_BITS-1:0] stored_newer;
+  logic [7:0][PIXEL_BITS-1:0] stored_older;
 
   lsd_clock_gate u_capture_gate (
     .clk         (clk),
@@ -112,8 +112,8 @@ module lsd_line_buffer #(
 
   // write word with the current line and the line above it
   logic                  window_clk;
-  logic [PIXEL_BITS-1:0] write_newer [8];
-  logic [PIXEL_BITS-1:0] write_older [8];
+  logic [7:0][PIXEL_BITS-1:0] write_newer;
+  logic [7:0][PIXEL_BITS-1:0] write_older;
 
   lsd_clock_gate u_window_gate (
     .clk         (clk),

@@ -108,12 +108,13 @@ module lsd_pixel_in
   logic        stray;
   logic [11:0] x;
   logic [11:0] y;
-  logic [11:0] width_last;
+  logic [7:0]  width16_last;
   logic [11:0] height_last;
   logic        line_end;
   logic        frame_end;
 
-  assign line_end = (x == width_last);
+  // widths are whole words of 16 pixels, so the last x of a line ends in 4'hf
+  assign line_end = (x == {width16_last, 4'hf});
   assign frame_end = (y == height_last);
 
   // action for this cycle
@@ -272,7 +273,7 @@ module lsd_pixel_in
   always_ff @(posedge clk) begin
     if (start) begin
       frame_settings <= start_settings;
-      width_last <= {start_settings.width16 - 8'd1, 4'hf};
+      width16_last <= start_settings.width16 - 8'd1;
       height_last <= start_settings.height - 12'd1;
     end
   end

@@ -27,7 +27,7 @@ module lsd_run_extract
   logic        run_begins;
   logic        run_ends;
   logic [11:0] run_start;
-  logic [11:0] class_count [8];
+  logic [7:0][11:0] class_count;
 
   assign edge_here = in_valid & in_edge;
   assign run_begins = edge_here & ~previous_edge;
@@ -125,8 +125,9 @@ module lsd_run_extract
   logic [11:0] vote_start_x;
   logic [11:0] vote_end_x;
   logic [11:0] vote_y;
-  logic [11:0] vote_count [2];
-  logic [2:0]  vote_class [2];
+  // the upper class bit of each half is known: 0 for classes 0 to 3, 1 for 4 to 7
+  logic [1:0][11:0] vote_count;
+  logic [1:0][1:0]  vote_class_low;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -149,7 +150,7 @@ module lsd_run_extract
     vote_y <= ended_y - 12'd3;
     for (int q = 0; q < 2; q++) begin
       vote_count[q] <= quad_count[q];
-      vote_class[q] <= quad_class[q];
+      vote_class_low[q] <= quad_class[q][1:0];
     end
   end
 
@@ -166,7 +167,7 @@ module lsd_run_extract
   logic        frame_malformed_late;
   logic [2:0]  start_pending;
 
-  assign majority = (vote_count[1] > vote_count[0]) ? vote_class[1] : vote_class[0];
+  assign majority = (vote_count[1] > vote_count[0]) ? {1'b1, vote_class_low[1]} : {1'b0, vote_class_low[0]};
   assign run.xs = vote_start_x;
   assign run.xe = vote_end_x;
   assign run.y = vote_y;

@@ -91,12 +91,14 @@ module lsd_segment_merge
   logic               check_eof_q;
   logic               check_short_q;
   segment_t           check_segment_q;
-  logic signed [13:0] check_x_low_q;
+  // the low bounds lie in -255..4095 and fit 13 bits with their sign
+  logic signed [12:0] check_x_low_q;
   logic signed [13:0] check_x_high_q;
-  logic signed [13:0] check_y_low_q;
+  logic signed [12:0] check_y_low_q;
   logic signed [13:0] check_y_high_q;
   logic [7:0]         check_mask_q;
-  logic [5:0]         check_trailer_q;
+  // a trailer's two flags are the low payload bits, which the segment register holds
+  logic [3:0]         check_tag_q;
   logic               window_free;
 
   assign check_free = ~check_valid_q | check_short_q | window_free;
@@ -114,12 +116,12 @@ module lsd_segment_merge
       check_eof_q <= input_q.kind == TOKEN_EOF;
       check_short_q <= (input_q.kind == TOKEN_RUN) & (incoming_length < min_length_q);
       check_segment_q <= incoming;
-      check_x_low_q <= incoming_x0 - $signed({6'd0, merge_dx_q});
+      check_x_low_q <= 13'(incoming_x0 - $signed({6'd0, merge_dx_q}));
       check_x_high_q <= incoming_x0 + $signed({6'd0, merge_dx_q});
-      check_y_low_q <= incoming_y0 - $signed({6'd0, merge_dy_q});
+      check_y_low_q <= 13'(incoming_y0 - $signed({6'd0, merge_dy_q}));
       check_y_high_q <= incoming_y0 + $signed({6'd0, merge_dy_q});
       check_mask_q <= incoming_mask;
-      check_trailer_q <= {input_q.payload[1:0], tag_q};
+      check_tag_q <= tag_q;
     end
   end
 
@@ -137,12 +139,12 @@ module lsd_segment_merge
   logic               work_eof_q;
   logic               work_compared_q;
   segment_t           work_segment_q;
-  logic signed [13:0] work_x_low_q;
+  logic signed [12:0] work_x_low_q;
   logic signed [13:0] work_x_high_q;
-  logic signed [13:0] work_y_low_q;
+  logic signed [12:0] work_y_low_q;
   logic signed [13:0] work_y_high_q;
   logic [7:0]         work_mask_q;
-  logic [5:0]         work_trailer_q;
+  logic [3:0]         work_tag_q;
   logic [WINDOW-1:0]  match_q;
   logic               work_done;
   logic               check_move;
@@ -171,7 +173,7 @@ module lsd_segment_merge
       work_y_low_q <= check_y_low_q;
       work_y_high_q <= check_y_high_q;
       work_mask_q <= check_mask_q;
-      work_trailer_q <= check_trailer_q;
+      work_tag_q <= check_tag_q;
     end
   end
 
@@ -330,7 +332,7 @@ module lsd_segment_merge
       send_segment_q.x1 <= window_x1_q[head_q];
       send_segment_q.y1 <= window_y1_q[head_q];
       send_segment_q.class_id <= window_class_q[head_q];
-      send_info_q <= work_trailer_q;
+      send_info_q <= {work_segment_q.class_id[1:0], work_tag_q};
     end
   end
 

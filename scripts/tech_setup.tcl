@@ -239,11 +239,14 @@ write_text [file join $out m7_bands.tcl] $text
 
 write_text [file join $out tracks.tcl] $platform_tracks
 
-# layer RC: the platform's correlation values, with M8 and M9 given the
-# extraction rules' resistance so that grid analysis can run
+# layer RC: the platform's values, with M8 and M9 given the extraction
+# rules' resistance so that grid analysis can run, then the project's table
+# fitted to OpenRCX on a routed block of this design, which overrides M2 to M7
+# and the placement estimate
 set rc_text [read_text [require [file join $platform setRC.tcl]]]
 append rc_text "set_layer_rc -layer M8 -resistance 8.4E-03\n"
 append rc_text "set_layer_rc -layer M9 -resistance 8.9E-03\n"
+append rc_text [read_text [require [file join [file dirname [info script]] .. flow rc_table.tcl]]]
 write_text [file join $out rc.tcl] $rc_text
 
 puts "tech_setup: wrote $out ([llength $dont_use] excluded cells, [llength $libs(slow)] slow libraries)"
