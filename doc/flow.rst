@@ -38,8 +38,11 @@ platform and only removes or tightens what the kit offers:
 * Signals route on M2 to M7, clocks on M4 to M7. M8 and M9 are left to the
   supply mesh.
 * The M7 reservation is 16 tracks of every 48 from the die's west edge.
-* The RC table is the platform's correlation table. M8 and M9 are given the
-  extraction rules' resistance so that grid analysis can run.
+* The RC table starts from the platform's correlation table, with M8 and M9
+  given the extraction rules' resistance so that grid analysis can run.
+  ``flow/rc_table.tcl`` then overrides M2 to M7 and the placement estimate
+  with values fitted to OpenRCX on a routed block of this design (see RC
+  table below).
 
 Timing repair and margins
 -------------------------
@@ -107,9 +110,10 @@ Resistance is in ohm/um and capacitance in fF/um, with coupling capacitance
 counted to ground. The fit's residual is 0.1% of the extracted resistance
 and 12.4% of the capacitance (rms over the nets), so the layers' mean values
 are well defined, while single nets scatter about them. ``RC_TABLE=FILE``
-writes the fitted values as a table in the flow's units. The fitted table
-has not yet replaced the platform's, because every stage from placement on
-must be run again with it.
+writes the fitted values as a table in the flow's units. The table fitted
+on route-04 is committed as ``flow/rc_table.tcl`` and is read by every stage
+from placement on. The check is run again on each new routed block, against
+the table as loaded.
 
 ECO stage
 ---------

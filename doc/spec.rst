@@ -273,6 +273,14 @@ pixel per clock while tokens and closes together stay below one per pixel on
 average and kept segments below one per two pixels, which holds for every
 frame of the testbench's workload.
 
+The compare fields of the token (the run's bounds, its class mask and the
+token kind) are held in one register for each group of eight entries, nine in
+all. Every entry's compare, the find-first over the results and the next load
+of the token register fall in one cycle, and a single register that drove all
+66 entries spent 292 ps of the 1,176 ps period on that net alone after
+extraction (runs/route-04). The copies carry the keep attribute, because
+synthesis would otherwise merge them.
+
 =====================  ======  ===============================================
 queue                  words   sized for
 =====================  ======  ===============================================

@@ -411,7 +411,6 @@ proc port_offset {flop} {
 }
 
 set chain_lengths {}
-set old_scan_nets {}
 for {set chain 0} {$chain < 9} {incr chain} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -461,7 +460,6 @@ for {set chain 0} {$chain < 9} {incr chain} {
     set previous $head_net
     foreach flop $order {
         set input [$flop findITerm SI]
-        lappend old_scan_nets [[$input getNet] getName]
         $input disconnect
         $input connect $previous
         set previous [[$flop findITerm QN] getNet]
@@ -477,25 +475,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
     lappend chain_lengths [llength $order]
 }
 
-# Buffers that fed a scan input on the old order may drive nothing now.
-set removed 0
-while {[llength $old_scan_nets]} {
-    set net [$block findNet [lindex $old_scan_nets 0]]
-    set old_scan_nets [lrange $old_scan_nets 1 end]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
-        continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set inst [$driver getInst]
-    lappend old_scan_nets [[[$inst findITerm A] getNet] getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
-}
-puts "scan chains reordered: $chain_lengths flops, $removed idle buffers removed"
+puts "scan chains reordered: $chain_lengths flops"
 estimate_parasitics -placement
 
 set port_offset [arrival_spread stdout]

@@ -35,6 +35,31 @@ foreach net [$block getNets] {
     }
 }
 
+# idle buffers
+# The scan restitch after the tree leaves a few buffers that fed the old
+# order and now drive nothing. Removing them in the tree stage's own session
+# left the resizer with stale pins, and its repair_design crashed, so they
+# are removed here, before any repair.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || [llength [$output getBTerms]] || [llength [$output getITerms]] != 1} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+    }
+}
+puts "idle buffers removed: $removed"
+
 # global route
 # M2 and M3 have two to four times the resistance per micron of M5 to M7,
 # yet took three quarters of the wire at a flat adjustment, and the

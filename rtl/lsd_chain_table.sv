@@ -122,6 +122,8 @@ module lsd_chain_table
     end
   end
 
+  // keep stops synthesis from merging the kind flags into a compare copy
+  (* keep *)
   always_ff @(posedge clk) begin
     if (skid_take) begin
       is_run_q <= skid_head.kind == TOKEN_RUN;
@@ -364,10 +366,10 @@ module lsd_chain_table
   logic               record_valid_q;
   token_kind_t        record_kind_q;
   logic [ENTRIES-1:0] record_grant_q;
-  chain_t             record_data_q;
+  logic [38:0]        record_data_q;
   logic [11:0]        record_line_q;
   chain_t             readout;
-  chain_t             issue_data;
+  logic [38:0]        issue_data;
   token_kind_t        issue_kind;
   wire [$bits(chain_t)-1:0] readout_bits;
 
@@ -387,7 +389,7 @@ module lsd_chain_table
     issue_data = '0;
     issue_kind = TOKEN_RUN;
     if (issue_sof) begin
-      issue_data[38:0] = payload_q;
+      issue_data = payload_q;
       issue_kind = TOKEN_SOF;
     end else if (issue_eof) begin
       issue_data[1] = evicted_q;
@@ -429,7 +431,7 @@ module lsd_chain_table
 
   always_ff @(posedge clk) begin
     closed_kind_q <= record_kind_q;
-    closed_q <= record_select_q ? readout : record_data_q;
+    closed_q <= record_select_q ? readout : chain_t'({{($bits(chain_t) - 39){1'b0}}, record_data_q});
     closed_line_q <= record_line_q;
   end
 

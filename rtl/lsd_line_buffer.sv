@@ -56,13 +56,14 @@ module lsd_line_buffer #(
   assign ram_we = write_pending;
   assign ram_addr = access_word[7:0];
 
+  // the word read with a group's last pixel arrives in the cycle of the write-back
+  assign load_pending = write_pending;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pending <= 1'b0;
-      load_pending <= 1'b0;
     end else begin
       write_pending <= read_now;
-      load_pending <= read_now;
     end
   end
 
@@ -111,9 +112,10 @@ module lsd_line_buffer #(
   end
 
   // write word with the current line and the line above it
+  // the last slot of the word is the column output register, which takes the same pixels
   logic                  window_clk;
-  logic [7:0][PIXEL_BITS-1:0] write_newer;
-  logic [7:0][PIXEL_BITS-1:0] write_older;
+  logic [6:0][PIXEL_BITS-1:0] write_newer;
+  logic [6:0][PIXEL_BITS-1:0] write_older;
 
   lsd_clock_gate u_window_gate (
     .clk         (clk),
@@ -123,20 +125,22 @@ module lsd_line_buffer #(
   );
 
   always_ff @(posedge window_clk) begin
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 6; i++) begin
       write_newer[i] <= write_newer[i + 1];
       write_older[i] <= write_older[i + 1];
     end
-    write_newer[7] <= in_pixel;
-    write_older[7] <= source_newer[0];
+    write_newer[6] <= out_bottom;
+    write_older[6] <= out_middle;
   end
 
   always_comb begin
     ram_wdata = '0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 7; i++) begin
       ram_wdata[i * SLOT_BITS +: PIXEL_BITS] = write_newer[i];
       ram_wdata[HALF_BITS + i * SLOT_BITS +: PIXEL_BITS] = write_older[i];
     end
+    ram_wdata[7 * SLOT_BITS +: PIXEL_BITS] = out_bottom;
+    ram_wdata[HALF_BITS + 7 * SLOT_BITS +: PIXEL_BITS] = out_middle;
   end
 
   // column output

@@ -28,8 +28,8 @@ module lsd_nms (
 
   // 3 x 3 window, each entry {magnitude, class}, [column][row]
   logic        window_clk;
-  logic [13:0] left_column [3];
-  logic [13:0] centre_column [3];
+  logic [2:0][13:0] left_column;
+  logic [2:0][13:0] centre_column;
   logic [13:0] window [3][3];
 
   lsd_clock_gate u_window_gate (

@@ -71,7 +71,7 @@ module lsd_pixel_in
   end
 
   // two frame starts can be accepted before the first is placed, and their sets are held in turn
-  settings_t settings_held [2];
+  settings_t [1:0] settings_held;
   logic      held_write;
   logic      held_read;
 

@@ -93,9 +93,9 @@ module lsd_segment_merge
   segment_t           check_segment_q;
   // the low bounds lie in -255..4095 and fit 13 bits with their sign
   logic signed [12:0] check_x_low_q;
-  logic signed [13:0] check_x_high_q;
+  logic [12:0]        check_x_high_q;
   logic signed [12:0] check_y_low_q;
-  logic signed [13:0] check_y_high_q;
+  logic [12:0]        check_y_high_q;
   logic [7:0]         check_mask_q;
   // a trailer's two flags are the low payload bits, which the segment register holds
   logic [3:0]         check_tag_q;
@@ -117,9 +117,9 @@ module lsd_segment_merge
       check_short_q <= (input_q.kind == TOKEN_RUN) & (incoming_length < min_length_q);
       check_segment_q <= incoming;
       check_x_low_q <= 13'(incoming_x0 - $signed({6'd0, merge_dx_q}));
-      check_x_high_q <= incoming_x0 + $signed({6'd0, merge_dx_q});
+      check_x_high_q <= {1'b0, incoming.x0} + {5'd0, merge_dx_q};
       check_y_low_q <= 13'(incoming_y0 - $signed({6'd0, merge_dy_q}));
-      check_y_high_q <= incoming_y0 + $signed({6'd0, merge_dy_q});
+      check_y_high_q <= {1'b0, incoming.y0} + {5'd0, merge_dy_q};
       check_mask_q <= incoming_mask;
       check_tag_q <= tag_q;
     end
@@ -140,9 +140,9 @@ module lsd_segment_merge
   logic               work_compared_q;
   segment_t           work_segment_q;
   logic signed [12:0] work_x_low_q;
-  logic signed [13:0] work_x_high_q;
+  logic [12:0]        work_x_high_q;
   logic signed [12:0] work_y_low_q;
-  logic signed [13:0] work_y_high_q;
+  logic [12:0]        work_y_high_q;
   logic [7:0]         work_mask_q;
   logic [3:0]         work_tag_q;
   logic [WINDOW-1:0]  match_q;
@@ -190,8 +190,8 @@ module lsd_segment_merge
       end_y = $signed({2'b00, window_y1_q[slot]});
       match[slot] = ({1'b0, age} < count_q)
                   & work_mask_q[window_class_q[slot]]
-                  & (end_x >= work_x_low_q) & (end_x <= work_x_high_q)
-                  & (end_y >= work_y_low_q) & (end_y <= work_y_high_q);
+                  & (end_x >= work_x_low_q) & (end_x <= $signed({1'b0, work_x_high_q}))
+                  & (end_y >= work_y_low_q) & (end_y <= $signed({1'b0, work_y_high_q}));
     end
   end
 
