@@ -131,7 +131,8 @@ The twelve runs are listed in ``design.json``, each with its own seed (1 to
    * - ``malformed``
      - stray pixels, short and long lines, ``tuser`` in mid-line, cut and
        four-line frames, pixels after a complete frame, magnitudes exactly
-       at both thresholds, and 32- and 48-pixel frames at full rate
+       at both thresholds, 32- and 48-pixel frames at full rate, and both
+       thresholds at zero
      - the pixel stream table and the malformed flag (:doc:`interface`),
        threshold comparisons (:doc:`spec`, hysteresis)
    * - ``main_reset``
@@ -154,7 +155,8 @@ The twelve runs are listed in ``design.json``, each with its own seed (1 to
      - runs reaching the table on consecutive cycles after a stall, with the
        table free and full, an end of line that closes every entry, and a
        run that passes 50 chains and opens in the first freed entry, once at
-       full rate and once held
+       full rate and once held, a line on which every bar but three ends,
+       and runs at column 3 extending entry 10
      - closes finished before the token that causes them, lowest free entry
        (:doc:`spec`, chains)
    * - ``ramp``
@@ -361,10 +363,10 @@ that gave them.
 Mutants and coverage
 --------------------
 
-Of the 30 mutants that ``signoff`` plants, 28 are caught, and all 20 of the
-control set. Line coverage is 99.8% and branch coverage 99.5%. The two
-survivors and the two uncovered branches have no effect that can be seen at
-the ports:
+Of the 30 mutants that ``signoff`` plants, 28 are caught, and 19 of the 20
+in the control set. Line coverage is 99.8% and branch coverage 99.5%. The
+three survivors and the two uncovered branches have no effect that can be
+seen at the ports:
 
 * ``lsd_chain_entry.sv``, line 56: the previous-row flag forced to 1 in the
   reach test. A chain extended earlier on the current line ends at a run
@@ -374,15 +376,33 @@ the ports:
   slot 29 lies below the count. A removed index always sits below the count,
   and the shift starts at the lowest match, so a match at a stale slot above
   it changes nothing.
-* ``lsd_pixel_in.sv``, lines 181 and 182: push and pop in the same cycle.
+* ``lsd_chain_table.sv``, line 175: the start-column flag of the token
+  (``xs_nonzero``) stuck at 1 for entry 10. The flag only keeps the
+  left-of-run test from wrapping when one is subtracted from a start column
+  of 0, and no run starts left of column 3 because border pixels are never
+  edges. The last frame of ``back_to_back_opens``, in which runs at column 3
+  extend entry 10 while eleven chains are open, passes with the mutation
+  applied by hand to a copy of the RTL.
+* ``lsd_pixel_in.sv``, lines 182 and 183: push and pop in the same cycle.
   A pixel reaches the pin register only after the queue has emptied.
-* ``lsd_segment_merge.sv``, line 342: the branch for an end row above the
+* ``lsd_segment_merge.sv``, line 344: the branch for an end row above the
   start row. A chain closes no later than the line after its last run, so a
   joining segment never ends above the start of the one it joins.
 
-Each argument was tried against the model's chain table and merge stage
-with 20,000 random legal token streams, without a difference. No test was
-added for them, and they stay listed here.
+The arguments for the chain entry, the chain order and the two branches were
+tried against the model's chain table and merge stage with 20,000 random
+legal token streams, without a difference. No test catches the survivors,
+and they stay listed here.
+
+``signoff`` proves one more mutant equivalent and draws another in its place.
+It forces bit 8 of the magnitude to 1 in the non-zero test of
+``lsd_hysteresis.sv`` (line 126). Suppression keeps only a peak, whose
+magnitude is strictly greater than that of its neighbour at ``c - d``, so a
+kept pixel never has a magnitude of zero and the test never changes a label.
+The last frame of ``malformed`` runs with both thresholds at zero and passes
+with this mutation as well. The mutant drawn in its place stops a passing run
+from closing entry 39, and the ``back_to_back_opens`` frame in which every
+bar but three ends on one line catches it.
 
 Not covered
 -----------

@@ -335,8 +335,9 @@ FAULTS = {
 }
 
 
-def chain_events(tokens, fault=None):
-    """segments and events of the chain table of the specification, or of it with one of FAULTS"""
+def chain_events(tokens, fault=None, unpassed=None):
+    """segments and events of the chain table of the specification, or of it with one of FAULTS or
+    with entry UNPASSED closed only at an end of line"""
     table = [None] * ENTRIES
     free = list(range(ENTRIES))
     order = []
@@ -376,13 +377,14 @@ def chain_events(tokens, fault=None):
             passed_before = passed
             passed = []
             for index, chain in chains():
-                if chain.prev and chain.lxe + 1 < xs:
+                if chain.prev and chain.lxe + 1 < xs and index != unpassed:
                     close(index, "pass", late=fault == "late_pass")
                     passed.append(index)
-            for _, chain in chains():
+            for index, chain in chains():
                 if (chain.prev and xs <= chain.lxe + 1 and xe + 1 >= chain.lxs
                         and model._near_class(run_class, chain.k)):
                     chain.lxs, chain.lxe, chain.prev, chain.cur = xs, xe, False, True
+                    events.append(("extend", index, xs, len(chains())))
                     break
             else:
                 victims = [index for index in order if isinstance(table[index], model._Chain)]
@@ -757,16 +759,28 @@ def malformed():
     shorten(frame, 4, 30)
     beats += frame[:line_start(5) - width + 31] + picture()
     case.pixels(beats)
+
+    # both thresholds at zero, so every pixel that survives suppression is strong
+    case.configure(t_low=0, t_high=0)
+    case.commit()
+    case.pixels(beats_of(scene(random.Random(22), width, height, lines=4)))
     case.drain()
     case.finish()
     flags = [f["malformed"] for f in case.frames]
     heights = [f["height"] for f in case.frames]
     assert flags == [True, True, True, True, True, True, True, False, True, False, True] + [False] * 6 \
-        + [True, True, True, True, False], case.summary()
-    assert heights == [24, 24, 24, 10, 13, 15, 4, 24, 24, 24, 24] + [20] * 6 + [24, 24, 10, 5, 24], \
+        + [True, True, True, True, False, False], case.summary()
+    assert heights == [24, 24, 24, 10, 13, 15, 4, 24, 24, 24, 24] + [20] * 6 + [24, 24, 10, 5, 24, 24], \
         case.summary()
     assert case.frames[10]["count"] > 0, case.summary()
     assert all(f["count"] > 0 for f in case.frames[11:17]), case.summary()
+
+    zero = case.frames[-1]
+    magnitude, classes = model.magnitude_class(*model.gradients(model.smooth(np.asarray(zero["rows"]))))
+    suppressed = model.suppress(magnitude, classes)
+    labels = model.hysteresis(suppressed, zero["settings"])
+    assert zero["settings"].t_high == 0 and zero["count"] > 0, case.summary()
+    assert suppressed[labels == 3].min() < 30, "no strong pixel below the other frames' thresholds"
     return case
 
 
@@ -1048,9 +1062,32 @@ def back_to_back_opens():
     case.pixel_wait()
     case.seg_ready(READY_HOLD, 5000)
     case.pixels(beats[20 * width:])
+
+    # the table filled with bars, all but the last three ending on one line. The third bar from the
+    # right passes their chains and the last bar then passes the second-last, so a chain that its
+    # passing run did not close would reach the merge stage after that bar's segment
+    case.configure(height=16)
+    case.commit()
+    ending = canvas(width, 16, 30)
+    continuing = (count - 3, count - 1)
+    for bar in range(count):
+        x = 12 + 7 * bar
+        ending[:16 if bar in continuing else 10, x:x + 3] = 210
+    case.pixels(beats_of(ending))
+
+    # a column on the left border begins once ten chains are open, so its runs start at column 3 and
+    # extend entry 10, which compares against the second copy of the token
+    case.configure(width=64, height=24)
+    case.commit()
+    border = canvas(64, 24, 30)
+    for bar in range(5):
+        border[:, 20 + 8 * bar:23 + 8 * bar] = 210
+    border[8:, :4] = 200
+    case.seg_ready(READY_ALWAYS)
+    case.pixels(beats_of(border))
     case.drain()
     case.finish()
-    assert [f["evicted"] for f in case.frames] == [False, True, True, True], case.summary()
+    assert [f["evicted"] for f in case.frames] == [False, True, True, True, False, False], case.summary()
     assert case.frames[2]["descriptors"] == case.frames[3]["descriptors"]
 
     events = frame_events(case.frames[2])
@@ -1062,6 +1099,15 @@ def back_to_back_opens():
     assert any(e[0] == "open" and e[3] for e in events), "no run opens in an entry that it freed"
     assert any(e[0] == "open" and e[4] for e in events), "no run opens in an entry that the run before freed"
     faults_caught(case.frames[2], ["late_pass", "late_eol"])
+
+    frame = case.frames[4]
+    tokens = model.tokens(frame["rows"], frame["settings"])
+    unseen = [entry for entry in range(ENTRIES)
+              if model.merge(chain_events(tokens, unpassed=entry)[0], frame["settings"]) == frame["descriptors"]]
+    assert len(unseen) <= 6, f"entries whose close by a passing run is not seen in the descriptors: {unseen}"
+
+    events = frame_events(case.frames[5])
+    assert any(e[:3] == ("extend", 10, 3) and e[3] > 10 for e in events), "no run at column 3 extends entry 10"
     return case
 
 
