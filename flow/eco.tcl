@@ -129,25 +129,27 @@ write_db $flow_dir/6_eco_placed.odb
 # detailed route
 # The router can stop with DRT-1231 on a pin of a cell beside the edits
 # whose own nets were left routed. The wires of every net on such a cell
-# are then removed too, and the route is run again.
-set log_file $flow_dir/6_eco.log
+# are then removed too, and the route is run again. The router's messages
+# are taken from a copy of its output, because the log file is written
+# only when the session ends.
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1} message]
+    set router_text [utl::teeStringEnd]
+    if {!$failed} {
         break
     }
-    if {$attempt >= 4 || ![string match *DRT-1231* $message] || $log_file eq "" || ![file exists $log_file]} {
+    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
         error $message
     }
-    set channel [open $log_file r]
     set cells {}
-    foreach line [split [read $channel] "\n"] {
+    foreach line [split $router_text "\n"] {
         if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> cell]} {
             dict set cells $cell 1
         }
     }
-    close $channel
     if {![dict size $cells]} {
-        error "$message, and $log_file names no pin"
+        error "$message, and the router's output names no pin"
     }
     global_route -start_incremental
     foreach cell [dict keys $cells] {
