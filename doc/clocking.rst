@@ -28,6 +28,15 @@ The SRAM clock pins are taken off the macro branch of the tree and driven from
 the register tree, so that the capture registers beside each macro and the
 macro itself see nearly the same arrival.
 
+The tree builder gives the clock gates one tree and the free registers
+another (``clk_regs``). The two part at the clock port and are balanced by
+delay buffers on the tree stage's wire estimate, so the 5% derates act on
+both whole paths. After extraction of the rebuilt block (route-05), the
+gated chain-table registers arrive 38 ps later on average than the free ones
+(492 against 454 ps at SS), where the tree stage estimated 13 ps. The
+chain-table loop from a gated launch to a free capture carries that skew,
+and balancing the gated subtrees is open.
+
 Resets
 ------
 

@@ -9,12 +9,14 @@ counts 47,495 cells at 64 entries and 48,066 at 66, nine macros included, so
 66 entries come nearest the planned 48,000 cells. Each entry costs about 380
 cells, of which about 80 are flip-flops. The chain table is about half of the
 block, the front end about a quarter, and the merge stage, the queues and the
-segment output most of the rest.
+segment output most of the rest. The compare copies of the chain table's
+token register (nine copies of 37 bits, see :doc:`spec`) took the frozen RTL
+to 49,045 synthesized cells.
 
 The outline is derived from the synthesized netlist. The cell area after the
-swap to scan flip-flops is 7,669 um2 and the nine macros take 11,587 um2, so
-at the starting utilization of 54% the core needs 35,660 um2. The core keeps
-a margin of 1.08 um on the west, south and north and 4.06 um on the east. The
+swap to scan flip-flops is 7,847 um2 and the nine macros take 11,587 um2, so
+at the starting utilization of 54% the core needs 35,993 um2. The core keeps
+a margin of 1.08 um on the west, south and north and 1.85 um on the east. The
 west margin is fixed, because a shifted macro row put an M5 strap over an
 SRAM's pins. The floorplan
 stage searches the outlines near that size for the one that best meets both
@@ -24,9 +26,9 @@ the 1.6:1 aspect and the utilization:
 item                         value
 ===========================  =========================
 die                          242.688 x 152.280 um (36,957 um2)
-core                         237.546 x 150.120 um (35,660 um2)
+core                         239.760 x 150.120 um (35,993 um2)
 aspect                       1.594 (die)
-utilization at floorplan     54.00%
+utilization at floorplan     53.99%
 M7 bands                     79 bands of 16 tracks every 48
 ===========================  =========================
 

@@ -79,6 +79,13 @@ placement       10.1 ps   166.2 ps  209.8 ps  464.3 ps
 global route    -2.1 ps   93.6 ps   110.5 ps  134.2 ps
 ==============  ========  ========  ========  ========
 
+On the rebuilt block (signoff-02, compared with the routed database of
+route-05) global route loses up to 131.8 ps (99.9% 109.3 ps, median
+-0.8 ps) and placement up to 439.5 ps, so neither margin is covered yet.
+There the loss comes from the clock gates' subtrees in the chain table,
+which arrive later after extraction than the tree stage estimated
+(:doc:`clocking`).
+
 The global route's margin of 10 ps is therefore not covered. The endpoints
 that lose most sit behind the chain table's broadcast nets, which run side
 by side over the whole table and carry far more coupling capacitance than
@@ -113,7 +120,9 @@ are well defined, while single nets scatter about them. ``RC_TABLE=FILE``
 writes the fitted values as a table in the flow's units. The table fitted
 on route-04 is committed as ``flow/rc_table.tcl`` and is read by every stage
 from placement on. The check is run again on each new routed block, against
-the table as loaded.
+the table as loaded. On signoff-02 the fitted table holds M2 to M6 within
+8.6% and the signal and clock estimates within 4.3%, while M7's capacitance
+is 29.6% above the extracted value, so the M7 row is still open.
 
 ECO stage
 ---------

@@ -251,6 +251,16 @@ signals                                                         scheme
 ``u_config_cdc.held``, ``.held_tag``                            ``qualified``
 ==============================================================  ==================
 
+The proof of the final netlist against the RTL pairs registers by name.
+Synthesis names an unpacked register array as one vector, and it merges or
+drops registers whose value it can derive (a constant bit, or two
+flip-flops loaded with the same value), so 549 registers found no partner in
+signoff-01. The RTL therefore keeps its register arrays packed and holds no
+constant or duplicated register, apart from the chain table's compare
+copies, which are intended and carry the keep attribute. All 11,146
+flip-flops of the synthesized netlist of the frozen RTL carry their RTL
+names, and the proof of signoff-02 passes every item.
+
 The block is signed off when one whole run ends in SIGNOFF PASS and every
 script below passes. A miss that is known stands in ``signoff/pending`` with
 its figure until it is closed.

@@ -138,3 +138,53 @@ is taken with ideal clocks and placement-estimated wires.
      - not finished
      - not recorded
      - 58%
+   * - :doc:`signoff-02`
+     - frozen RTL, commit 82fd1ff
+     - placement (clean rebuild)
+     - +19.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 50,451
+     - 54.8%
+   * - :doc:`signoff-02`
+     - frozen RTL, commit 82fd1ff
+     - clock tree
+     - +20.5
+     - 0
+     - +3.5 (FF)
+     - not run
+     - not run
+     - 55,507
+     - 58%
+   * - :doc:`route-05`
+     - frozen RTL, commit 82fd1ff
+     - global route, repaired
+     - -30.0 before repair, +11.6 after
+     - -2,065 before repair, 0 after
+     - +8.0 (FF)
+     - 0
+     - not run
+     - 56,115
+     - 57%
+   * - :doc:`route-05`
+     - frozen RTL, commit 82fd1ff
+     - detailed route, extracted
+     - -97.6
+     - -41,663
+     - -18.9 (FF)
+     - 0
+     - 0 router violations
+     - 56,115
+     - 57%
+   * - :doc:`signoff-02`
+     - frozen RTL, commits 82fd1ff and 30dc47c
+     - ECO, final, whole sign-off run
+     - -181.7 (after ECO)
+     - -127,100
+     - -2.0 (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - 56,733
+     - 57.7%

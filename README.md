@@ -12,43 +12,41 @@ single-port SRAMs, about 48,000 cells, closed at the slow corner (0.63 V,
 
 <img src="runs/6_final.png" width="480" alt="routed block: nine SRAMs along the north edge, logic and routing in the band below">
 
-The picture shows the cells of the routed block of run signoff-01 (SRAMs grey,
-chain-table cells red, other cells blue, M7 bands orange).
+The picture shows the cells of the routed block of run signoff-02 (SRAMs
+grey, chain-table cells red, other cells blue, M7 bands orange).
 
-**Status: not signed off.** The block has been routed with no router
-violation, filled and streamed to GDS, and the whole sign-off has run on it
-(signoff-01). Setup at SS misses by 97 ps on the chain-table loop and hold
-at FF by 11 ps, with 782 pins over the slew limit, and the proof of the
-final netlist against the RTL leaves 549 registers unmatched because
-synthesis renames the unpacked register arrays. The ECO stage repaired the
-extracted block to -16 ps by its own estimate (eco-01), but its detailed
-route stopped with DRT-1231 before a database was written. Every other
-group of checks passes, DRC and LVS included. The open items stand in
-`signoff/pending`. The RTL is not frozen.
+**Status: not signed off.** The frozen RTL was rebuilt from a clean checkout by `make signoff` (signoff-02): routed with no router violation, filled, streamed to GDS, with the hand-off views and the whole sign-off run. 25 groups of checks pass, the proof against the RTL among them. Setup at SS misses by 97.6 ps after detailed routing (route-05), because the clock gates' subtrees in the chain table arrive 38 ps later after extraction than the tree stage estimated, and by 181.7 ps after the ECO stage, whose slew buffers were sized on a wire-load estimate. Hold misses by 2 ps at FF on one endpoint, 404 pins exceed the slew limit, and the RC table misses its 10% on M7. The open items stand in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
+`rtl/` needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
+Figures come from run signoff-02, the clean rebuild of the frozen RTL with
+`make signoff` (commits 82fd1ff and 30dc47c, see `runs/signoff-02.rst`),
+unless another run is named.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | -97.3 ps routed and extracted (1,156 endpoints); +10.2 ps at global route; -16.2 ps after ECO repair by estimate, not routed | signoff-01, route-03, eco-01 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | -10.7 ps at FF (76 endpoints), -3.8 ps at SS (2 endpoints) | signoff-01 |
-| slew | Liberty and SDC limits | 782 pins over 250 ps at SS | signoff-01 |
-| ring clock | 10 ns, asynchronous | met in both modes | signoff-01 |
-| modes | func and shift | both timed at SS, TT and FF | signoff-01 |
-| port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; sdc and clocks checks pass | signoff-01 |
-| throughput | 850 Mpixel/s | 850.3 Mpixel/s (testbench workload) | signoff bench, commit 4e1f2a7 |
-| size | about 48,000 cells | 48,066 synthesized (ENTRIES 66), 55,282 routed | route-03 |
-| SLVT share | at most 35% of cells | 13.9% at placement | place-04 |
-| outline | rectangle, 1.6:1, 54% | 242.688 x 152.280 um (1.594), 54.00% at floorplan, 58% routed | place-04, route-03 |
-| pins | pixel stream and ring west, segments east | floorplan check passes | place-04 |
-| layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | route-04 |
-| static IR drop | 2% per rail, 2 mW per SRAM | ir check passes (estimate, SRAMs at 2 mW) | signoff-01 |
-| RC correlation | placement and global-route R and C within 10% of OpenRCX | fails: M2 R +55%, M3 +16%, M4 +12.5%, M7 C -14.7% | route-04 |
-| stage margins | written per stage, covering the move to sign-off | global route loses up to 134 ps to extraction against a 10 ps margin | route-04 |
-| scan | full scan, nine chains | 8 x 1,331 on clk, 190 on ring_clk; restitched in tree order | cts-02 |
-| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-01 |
-| netlist against RTL | proved | outputs and equivalence to the synthesized netlist proved; 549 registers unmatched by name | signoff-01 |
-| power | estimate | 51.0 mW at TT on the workload | signoff-01 |
+| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | -181.7 ps after the ECO (2,328 endpoints); -97.6 ps routed and extracted before it; +11.6 ps at global route | signoff-02, route-05 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | -2.0 ps at FF (1 endpoint), +22.0 ps at SS | signoff-02 |
+| slew | Liberty and SDC limits | 404 pins over 250 ps at SS, worst 596 ps | signoff-02 |
+| ring clock | 10 ns, asynchronous | met in both modes | signoff-02 |
+| modes | func and shift | both timed at SS, TT and FF | signoff-02 |
+| port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; sdc and clocks checks pass | signoff-02 |
+| throughput | 850 Mpixel/s | 850.3 Mpixel/s (testbench workload) | signoff-02 |
+| size | about 48,000 cells | 49,045 synthesized (ENTRIES 66, with the compare copies), 56,733 routed | signoff-02 |
+| SLVT share | at most 35% of cells | 11.7% of the final netlist | signoff-02 |
+| outline | rectangle, 1.6:1, 54% | die 242.688 x 152.280 um (1.594), core 239.760 x 150.120 um, 53.99% at floorplan | signoff-02 |
+| pins | pixel stream and ring west, segments east | floorplan check passes | signoff-02 |
+| layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | route-05 |
+| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% (estimate, SRAMs at 2 mW) | signoff-02 |
+| RC correlation | placement and global-route R and C within 10% of OpenRCX | M2 to M6 within 8.6%, signal and clock estimates within 4.3%; M7 C +29.6% fails | signoff-02 |
+| stage margins | written per stage, covering the move to sign-off | global route loses up to 131.8 ps against its 10 ps margin, placement up to 439.5 ps against 20 ps | signoff-02 |
+| scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-02 |
+| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-02 |
+| netlist against RTL | proved | proved, every flip-flop under its RTL name; the check failed only on its two pending rows, now removed | signoff-02 |
+| power | estimate | 51.7 mW at TT on the workload | signoff-02 |
 
 ## Building
 
