@@ -31,6 +31,7 @@ proc state {label} {
 
 set report [open $report_dir/6_eco.rpt w]
 puts $report [state before]
+set setup_before [slack slow max]
 if {[slack slow max] >= 0.0 && [slack slow min] >= 0.0 && [slack fast min] >= 0.0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     puts $report "nothing to fix, 6_eco.odb is a copy of 6_route.odb"
@@ -61,12 +62,22 @@ foreach net [$block getNets] {
 }
 
 # repair
-# Slew and capacitance first, then setup, then hold, each on the extracted
-# parasitics of the routed block. Endpoints that hold repair leaves get a buffer of their own in
-# front of the pin.
+# Setup is repaired by sizing and pin swaps only, on the extracted
+# parasitics of the routed block. A buffer or a clone makes a net that the
+# SPEF does not hold, and the resizer times such a net on a wire-load
+# estimate (EST-0027): in signoff-02 the ECO's slew buffers came out
+# driving up to 35 fF once routed, and setup fell from -97.6 to -181.7 ps.
+# A resized cell keeps its nets, so its timing here stays close to the
+# extracted one. Hold buffers are short nets beside their load, and
+# endpoints that hold repair leaves get a buffer of their own in front of
+# the pin. Slew is repaired in the global-route stage with a margin.
+# Sizing runs before the incremental global route starts: inside it, the
+# resizer rebuilt the parasitics of a routed net from global routes that
+# the routed database does not hold and stopped with RSZ-0074. The nets of
+# resized cells are rerouted below, with the wires of every touched net.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
+puts $report [state "sized on the routed parasitics"]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 set hold_buffer [lindex $hold_buffers 0]
 set added 0
@@ -199,4 +210,15 @@ foreach inst [$block getInsts] {
 }
 puts $report "cells new, resized or moved $changed, nets rerouted $rerouted"
 puts $report [state after]
+set setup_after [slack slow max]
+
+# An ECO that leaves setup worse than the routed block is not taken: the
+# routed database and its parasitics stand as the ECO's result, and the
+# report says so.
+if {$setup_after < $setup_before} {
+    puts $report [format "setup after the ECO (%.1f ps) is worse than before it (%.1f ps): 6_eco.odb is a copy of 6_route.odb" \
+        $setup_after $setup_before]
+    file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
+    file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
+}
 close $report

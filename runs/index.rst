@@ -188,3 +188,13 @@ is taken with ideal clocks and placement-estimated wires.
      - DRC, LVS and routing pass
      - 56,733
      - 57.7%
+   * - :doc:`route-05-loss`
+     - frozen RTL, commits 82fd1ff and 30dc47c
+     - scratch timing of route-05's global route and extraction; two global-route trials stopped, ECO sizing trials
+     - 29.3 (global route) against -97.6 (extracted) on the same path
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 56,115
+     - 57%
