@@ -128,20 +128,20 @@ ECO stage
 ---------
 
 The ECO stage reads the routed block with its extracted parasitics at SS
-and FF. Setup is repaired to a 5 ps margin by sizing and pin swaps only,
-before the incremental global route starts; a setup buffer or a clone would
-make a net that the SPEF does not hold, which the resizer times on a
-wire-load estimate (EST-0027), and in signoff-02 the slew buffers placed so
-drove up to 35 fF once routed and took setup from -97.6 to -181.7 ps.
-Inside the incremental global route, sizing stopped with RSZ-0074
-(runs/route-05-loss.rst). Hold is then repaired inside that route, and
-endpoints that hold repair leaves get a delay buffer of their own.
+and FF and repairs slew and capacitance, then setup to a 5 ps margin, then
+hold. Endpoints that hold repair leaves get a delay buffer of their own.
 Unchanged cells are locked during placement, so that only new and resized
-cells move, and the wires of every net whose pins changed or whose cells
-changed or moved are removed and routed again. The stage extracts the
-block again at its end; when setup is then worse than before the ECO, the
-routed database and its SPEF are taken as the ECO's result and the report
-says so. This form of the stage has not yet run end to end.
+cells move, and the wires of every net whose pins changed or moved are
+removed and routed again. Nets that the repair changes are timed with a
+wire-load estimate until they are routed, so the repair's own slack figure
+is optimistic (in signoff-02 its slew buffers drove up to 35 fF once routed
+and setup fell from -97.6 to -181.7 ps). The stage extracts the block again
+at its end, and when setup is then worse than before the ECO, the routed
+database and its SPEF are taken as the ECO's result and the report says
+so; that rule has not yet run. Repair by sizing alone was tried on
+route-05 and stopped: inside the incremental global route with RSZ-0074,
+and before it with signal 11 in the global router's callback
+(runs/route-05-loss.rst).
 
 The router can stop with DRT-1231 (a pin without an access point) on a cell
 beside the edits whose nets were left routed. The stage then removes the

@@ -62,22 +62,17 @@ foreach net [$block getNets] {
 }
 
 # repair
-# Setup is repaired by sizing and pin swaps only, on the extracted
-# parasitics of the routed block. A buffer or a clone makes a net that the
-# SPEF does not hold, and the resizer times such a net on a wire-load
-# estimate (EST-0027): in signoff-02 the ECO's slew buffers came out
-# driving up to 35 fF once routed, and setup fell from -97.6 to -181.7 ps.
-# A resized cell keeps its nets, so its timing here stays close to the
-# extracted one. Hold buffers are short nets beside their load, and
-# endpoints that hold repair leaves get a buffer of their own in front of
-# the pin. Slew is repaired in the global-route stage with a margin.
-# Sizing runs before the incremental global route starts: inside it, the
-# resizer rebuilt the parasitics of a routed net from global routes that
-# the routed database does not hold and stopped with RSZ-0074. The nets of
-# resized cells are rerouted below, with the wires of every touched net.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning
-puts $report [state "sized on the routed parasitics"]
+# Slew and capacitance first, then setup, then hold, each on the extracted
+# parasitics of the routed block. Endpoints that hold repair leaves get a
+# buffer of their own in front of the pin. Nets that the repair makes are
+# timed on a wire-load estimate (EST-0027) until they are routed, so the
+# stage extracts the block again at its end and keeps the routed database
+# when setup came out worse. Sizing alone was tried and stopped: inside the
+# incremental global route with RSZ-0074, before it with signal 11 in the
+# global router's callback (runs/route-05-loss.rst).
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 set hold_buffer [lindex $hold_buffers 0]
 set added 0

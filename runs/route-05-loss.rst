@@ -57,20 +57,28 @@ Trials started on the same databases
     [ERROR RSZ-0074] Failed to build tree from global routes for pin '_78848_/Y' and net '_42538_' at grid (74955, 50445): found route to 1 pins, expected 4
 
   A second try with ``estimate_parasitics -placement`` and the SPEF read
-  again inside the session stopped the same way. A third try with sizing
-  before the session starts was running when this record was written; its
-  figure is not known.
+  again inside the session stopped the same way. A third try, with sizing
+  before the session starts, crashed in the first sizing move::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+
+  So no sizing-only ECO has a figure. In the ECO of signoff-02,
+  repair_design ran first (with EST-0027, the wire-load estimate) and the
+  sizing that followed did not stop; why the order matters was not
+  examined.
 
 What follows
 ------------
 
-* flow/eco.tcl now sizes before the incremental route starts, inserts no
-  setup buffer, and keeps the routed database when its extracted setup
-  after the ECO is worse than before it. This ECO has not yet run end to
-  end.
+* flow/eco.tcl keeps its repair order, which runs, and now keeps the
+  routed database when its extracted setup after the ECO is worse than
+  before it. That rule has not yet run.
 * The data-path loss on the chain-table loop is about 100 ps and local;
-  a margin of that size on every endpoint made repair_design at global
-  route too slow. Next candidates: a wire-capacitance factor for the
+  slew and capacitance margins of 30% on every net made repair_design at
+  global route too slow, and the setup margins were never reached. Next candidates: a wire-capacitance factor for the
   chain table's nets only in the global-route estimate, or cell padding
   in the chain table's region at placement to lower the coupling; and a
   common clock root at the port so that the port delay is shared.
