@@ -55,6 +55,33 @@ if {[llength $srams] != 9} {
     error "expected 9 SRAMs, found [llength $srams]"
 }
 
+# common clock root
+# The tree builder takes the clock gates as macro sinks and the free
+# registers as a tree of their own, and parts the two at the net it finds
+# on the clock port. The port's late and early delays are then common to no
+# launch and capture pair across the two trees, and common-path pessimism
+# removal gives nothing back on them. One buffer beside the port takes the
+# whole clock net, so that both trees part below its output.
+set clk_port [$block findBTerm clk]
+set port_net [$clk_port getNet]
+set port_box [$clk_port getBBox]
+set core [$block getCoreArea]
+set root_master [[ord::get_db] findMaster $cts_root_buffer]
+set root_x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core xMin]), [$core xMax] - [$root_master getWidth])}]
+set root_y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core yMin]), [$core yMax] - [$root_master getHeight])}]
+set root [odb::dbInst_create $block $root_master clkbuf_port_clk]
+$root setLocation $root_x $root_y
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+puts [format "clock root buffer at (%.2f, %.2f) um drives %d pins" [microns $root_x] [microns $root_y] [llength [$root_net getITerms]]]
+
 # tree
 # Clock gates are nodes of the tree: the builder gives each gated net its own
 # subtree and pads the shorter branches to the gated ones' latency.

@@ -31,7 +31,6 @@ proc state {label} {
 
 set report [open $report_dir/6_eco.rpt w]
 puts $report [state before]
-set setup_before [slack slow max]
 if {[slack slow max] >= 0.0 && [slack slow min] >= 0.0 && [slack fast min] >= 0.0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     puts $report "nothing to fix, 6_eco.odb is a copy of 6_route.odb"
@@ -42,9 +41,15 @@ if {[slack slow max] >= 0.0 && [slack slow min] >= 0.0 && [slack fast min] >= 0.
 }
 
 # state before the edits
+# A cell is kept by its outline (its master's name without the threshold
+# voltage) and its location, so that a swap between LVT and SLVT counts as
+# no change of placement or wiring.
+proc footprint {inst} {
+    return [list [regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+}
 set masters {}
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    dict set masters [$inst getName] [footprint $inst]
 }
 proc pins_of {net} {
     set pins {}
@@ -61,159 +66,377 @@ foreach net [$block getNets] {
     dict set connections [$net getName] [pins_of $net]
 }
 
-# repair
-# Slew and capacitance first, then setup, then hold, each on the extracted
-# parasitics of the routed block. Endpoints that hold repair leaves get a
-# buffer of their own in front of the pin. Nets that the repair makes are
-# timed on a wire-load estimate (EST-0027) until they are routed, so the
-# stage extracts the block again at its end and keeps the routed database
-# when setup came out worse. Sizing alone was tried and stopped: inside the
-# incremental global route with RSZ-0074, before it with signal 11 in the
-# global router's callback (runs/route-05-loss.rst).
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-set hold_buffer [lindex $hold_buffers 0]
-set added 0
-for {set round 0} {$round < 2} {incr round} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-        lappend pins [get_property $path endpoint]
-    }
-    if {![llength $pins]} {
-        break
-    }
-    foreach pin $pins {
-        incr added
-        insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
-            -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-    }
-}
-
-# placement of new and resized cells
-# Unchanged cells are locked, so that only the new and resized ones move.
-set locked {}
+# setup by threshold-voltage swap
+# The LVT and SLVT cells of the kit have the same outline and the same pin
+# shapes and differ only in their threshold-voltage layers, so swapping a
+# cell between them changes neither placement nor wires, and the extracted
+# parasitics stay exact. Each pass takes the worst path to every endpoint
+# that fails setup at the slow corner and swaps the LVT cells of its data
+# path to SLVT, worst paths first, while the SLVT share stays under 30% of
+# the cells (the specification allows 35%). A swapped cell that shows up on
+# a path failing hold at either corner, beyond the hold slack before the
+# ECO, goes back to LVT and is not swapped again.
+set cell_count 0
+set slvt_count 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [$inst getMaster]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# wires of touched nets
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            if {![dict exists $masters $name] || [dict get $masters $name] ne [list [$inst getMaster] [$inst getLocation]]} {
-                set touched 1
-                break
-            }
+    set name [[$inst getMaster] getName]
+    if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock]
+            && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        incr cell_count
+        if {[string match *_ASAP7_75t_SL $name]} {
+            incr slvt_count
         }
     }
-    if {$touched && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
 }
-puts "wires removed from $rerouted nets"
-global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
-write_db $flow_dir/6_eco_placed.odb
+set slvt_limit [expr {int(0.30 * $cell_count)}]
 
-# detailed route
-# The router can stop with DRT-1231 on a pin of a cell beside the edits
-# whose own nets were left routed. The wires of every net on such a cell
-# are then removed too, and the route is run again. The router's messages
-# are taken from a copy of its output, because the log file is written
-# only when the session ends.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1} message]
-    set router_text [utl::teeStringEnd]
-    if {!$failed} {
-        break
+proc vt_twin {master_name from to} {
+    global dont_use_cells
+    if {![regsub "_ASAP7_75t_${from}\$" $master_name "_ASAP7_75t_${to}" twin]} {
+        return ""
     }
-    if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
-        error $message
+    # The scan flops are kept from synthesis by the exclusion list, but a
+    # scan flop may take its own twin.
+    if {($twin in $dont_use_cells && ![string match SDFH* $twin]) || [get_lib_cells -quiet */$twin] eq ""} {
+        return ""
     }
+    return $twin
+}
+
+# cells of a path's data part: the clock tree's buffers and gates stay as
+# they are
+proc data_cells {path_end} {
     set cells {}
-    foreach line [split $router_text "\n"] {
-        if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> cell]} {
-            dict set cells $cell 1
-        }
-    }
-    if {![dict size $cells]} {
-        error "$message, and the router's output names no pin"
-    }
-    global_route -start_incremental
-    foreach cell [dict keys $cells] {
-        set inst [$block findInst $cell]
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
         if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $cell]]
+            continue
         }
-        if {$inst eq "NULL"} {
-            error "DRT-1231 names $cell, which is not in the block"
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL" || $db_inst eq ""} {
+            continue
         }
-        foreach iterm [$inst getITerms] {
+        set name [$db_inst getName]
+        if {[dict exists $cells $name] || [[$db_inst getMaster] isBlock]} {
+            continue
+        }
+        set clock_cell 0
+        foreach iterm [$db_inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr rerouted
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        if {!$clock_cell && ![string match ICG* [[$db_inst getMaster] getName]]} {
+            dict set cells $name $db_inst
+        }
+    }
+    return [dict values $cells]
+}
+
+proc swap_vt {db_inst to} {
+    set twin [vt_twin [[$db_inst getMaster] getName] [expr {$to eq "SL" ? "L" : "SL"}] $to]
+    if {$twin eq ""} {
+        return 0
+    }
+    $db_inst swapMaster [[ord::get_db] findMaster $twin]
+    return 1
+}
+
+set hold_floor [expr {min(0.0, [slack slow min], [slack fast min])}]
+set swapped {}
+set frozen {}
+for {set pass 1} {$pass <= 30} {incr pass} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    set batch 0
+    foreach path_end $paths {
+        foreach db_inst [data_cells $path_end] {
+            set name [$db_inst getName]
+            if {$slvt_count >= $slvt_limit || [dict exists $frozen $name] || [dict exists $swapped $name]} {
+                continue
+            }
+            if {[swap_vt $db_inst SL]} {
+                dict set swapped $name $db_inst
+                incr slvt_count
+                incr batch
             }
         }
     }
-    global_route -end_incremental
-    puts "detailed route attempt $attempt stopped with DRT-1231, wires removed on [dict size $cells] cells"
-}
-set violations [detailed_route_num_drvs]
-write_db $flow_dir/6_eco.odb
-if {$violations} {
-    error "ECO routing left $violations violations, see $report_dir/6_eco_drc.rpt"
-}
-if {![design_is_routed]} {
-    error "nets are left unrouted after the ECO"
-}
-
-# state after the ECO
-# Extraction drops the router's patches from the database in memory, so it
-# runs only after the database is written.
-set platform_dir [file dirname [file dirname $tech_lef]]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_eco.spef
-foreach corner $flow_corners {
-    read_spef -corner $corner $flow_dir/6_eco.spef
-}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [list [$inst getMaster] [$inst getLocation]]} {
-        incr changed
+    set reverted 0
+    foreach corner {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$hold_floor - 0.01}] -group_path_count 100000 -endpoint_path_count 1] {
+            foreach db_inst [data_cells $path_end] {
+                set name [$db_inst getName]
+                if {[dict exists $swapped $name]} {
+                    swap_vt $db_inst L
+                    dict unset swapped $name
+                    dict set frozen $name 1
+                    incr slvt_count -1
+                    incr reverted
+                }
+            }
+        }
+    }
+    puts $report [format "vt swap pass %d: %d endpoints failing setup, %d cells to SLVT, %d back to LVT for hold, SLVT %d of %d cells; setup WNS %.1f ps" \
+        $pass [llength $paths] $batch $reverted $slvt_count $cell_count [slack slow max]]
+    flush $report
+    if {$batch == 0} {
+        break
     }
 }
-puts $report "cells new, resized or moved $changed, nets rerouted $rerouted"
-puts $report [state after]
-set setup_after [slack slow max]
+puts $report [state "after the swap"]
+set setup_swap [slack slow max]
+write_db $flow_dir/6_eco_swap.odb
 
-# An ECO that leaves setup worse than the routed block is not taken: the
-# routed database and its parasitics stand as the ECO's result, and the
-# report says so.
-if {$setup_after < $setup_before} {
-    puts $report [format "setup after the ECO (%.1f ps) is worse than before it (%.1f ps): 6_eco.odb is a copy of 6_route.odb" \
-        $setup_after $setup_before]
-    file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
+# slew by sizing
+# The driver of each net with a pin over the slew limit takes the next
+# larger cell of its family (same function, same threshold voltage), up to
+# three steps. The net's wires are kept while it is sized, so the new cell
+# is timed on the net's extracted parasitics; it is placed and the nets on
+# it are routed again below. Cells are swapped in the database directly,
+# before the global router is started: the resizer's sizing stopped with
+# RSZ-0074 and signal 11 on the routed block (runs/route-05-loss.rst).
+proc drive_strength {master_name} {
+    if {![regexp {^([A-Z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|SL)$} $master_name -> base drive variant vt]} {
+        return ""
+    }
+    regsub {^p} $drive {0p} drive
+    return [list $base [string map {p .} $drive] $variant $vt]
+}
+proc next_size {master_name} {
+    global dont_use_cells
+    set own [drive_strength $master_name]
+    if {$own eq ""} {
+        return ""
+    }
+    lassign $own base drive - vt
+    set own_area [get_property [lindex [get_lib_cells */$master_name] 0] area]
+    set best ""
+    foreach lib_cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+        set name [get_name $lib_cell]
+        set other [drive_strength $name]
+        if {$other eq "" || [lindex $other 0] ne $base || $name in $dont_use_cells} {
+            continue
+        }
+        set area [get_property $lib_cell area]
+        if {[lindex $other 1] > $drive && $area > $own_area && ($best eq "" || $area < [lindex $best 1])} {
+            set best [list $name $area]
+        }
+    }
+    return [lindex $best 0]
+}
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        error "read [llength $pins] slew violators from the report, the timer counts [sta::max_slew_violation_count]"
+    }
+    return $pins
+}
+set sized {}
+for {set step 1} {$step <= 3} {incr step} {
+    set drivers {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set db_inst [sta::sta_to_db_inst [$driver instance]]
+            if {$db_inst ne "NULL" && $db_inst ne "" && ![[$db_inst getMaster] isBlock]} {
+                dict set drivers [$db_inst getName] $db_inst
+            }
+        }
+    }
+    set count 0
+    dict for {name db_inst} $drivers {
+        set larger [next_size [[$db_inst getMaster] getName]]
+        if {$larger ne ""} {
+            $db_inst swapMaster [[ord::get_db] findMaster $larger]
+            dict set sized $name 1
+            incr count
+        }
+    }
+    puts $report [format "slew sizing step %d: %d driving cells, %d sized up; %d slew violations, setup WNS %.1f ps" \
+        $step [dict size $drivers] $count [sta::max_slew_violation_count] [slack slow max]]
+    flush $report
+    if {$count == 0} {
+        break
+    }
+}
+
+# hold repair
+# Hold is repaired with new cells, on the extracted parasitics of the
+# routed block. Nets that the repair makes are timed on a wire-load
+# estimate (EST-0027) until they are routed, so the stage extracts the
+# block again at its end and keeps the swapped database when setup came
+# out worse. Setup and slew are not repaired this way: buffering on the
+# wire-load estimate left setup worse (signoff-02).
+set physical [expr {[dict size $sized] > 0 || [slack slow min] < 0.0 || [slack fast min] < 0.0}]
+if {$physical} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 5
+    set hold_buffer [lindex $hold_buffers 0]
+    set added 0
+    for {set round 0} {$round < 2} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+            lappend pins [get_property $path endpoint]
+        }
+        if {![llength $pins]} {
+            break
+        }
+        foreach pin $pins {
+            incr added
+            insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+        }
+    }
+
+    # placement of new and resized cells
+    # Unchanged cells are locked, so that only the new and resized ones move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [footprint $inst]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # wires of touched nets
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set name [$inst getName]
+                if {![dict exists $masters $name] || [dict get $masters $name] ne [footprint $inst]} {
+                    set touched 1
+                    break
+                }
+            }
+        }
+        if {$touched && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "wires removed from $rerouted nets"
+    global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+    write_db $flow_dir/6_eco_placed.odb
+
+    # detailed route
+    # The router can stop with DRT-1231 on a pin of a cell beside the edits
+    # whose own nets were left routed. The wires of every net on such a cell
+    # are then removed too, and the route is run again. The router's messages
+    # are taken from a copy of its output, because the log file is written
+    # only when the session ends.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1} message]
+        set router_text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set cells {}
+        foreach line [split $router_text "\n"] {
+            if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> cell]} {
+                dict set cells $cell 1
+            }
+        }
+        if {![dict size $cells]} {
+            error "$message, and the router's output names no pin"
+        }
+        global_route -start_incremental
+        foreach cell [dict keys $cells] {
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $cell]]
+            }
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $cell, which is not in the block"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr rerouted
+                }
+            }
+        }
+        global_route -end_incremental
+        puts "detailed route attempt $attempt stopped with DRT-1231, wires removed on [dict size $cells] cells"
+    }
+    set violations [detailed_route_num_drvs]
+    write_db $flow_dir/6_eco.odb
+    if {$violations} {
+        error "ECO routing left $violations violations, see $report_dir/6_eco_drc.rpt"
+    }
+    if {![design_is_routed]} {
+        error "nets are left unrouted after the ECO"
+    }
+
+    # state after the ECO
+    # Extraction drops the router's patches from the database in memory, so it
+    # runs only after the database is written.
+    set platform_dir [file dirname [file dirname $tech_lef]]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_dir/6_eco.spef
+    foreach corner $flow_corners {
+        read_spef -corner $corner $flow_dir/6_eco.spef
+    }
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [footprint $inst]} {
+            incr changed
+        }
+    }
+    puts $report "cells new, resized or moved $changed, nets rerouted $rerouted"
+    puts $report [state after]
+    set setup_after [slack slow max]
+
+    # The new cells are kept only when they leave setup no worse than the swap
+    # alone did; otherwise the swapped database, whose wires are the routed
+    # block's, stands as the ECO's result, and the report says so.
+    if {$setup_after < $setup_swap - 1.0} {
+        puts $report [format "setup after the repair with new cells (%.1f ps) is worse than after the swap (%.1f ps): 6_eco.odb is the swapped database 6_eco_swap.odb" \
+            $setup_after $setup_swap]
+        file copy -force $flow_dir/6_eco_swap.odb $flow_dir/6_eco.odb
+        file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
+    }
+} else {
+    # no new cell: the swapped database is the result and its wires and
+    # parasitics are the routed block's
+    puts $report "no repair with new cells needed: 6_eco.odb is the swapped database"
+    file copy -force $flow_dir/6_eco_swap.odb $flow_dir/6_eco.odb
     file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
 }
 close $report

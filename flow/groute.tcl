@@ -78,13 +78,45 @@ global_route -resistance_aware -congestion_report_file $report_dir/6_congestion.
 estimate_parasitics -global_routing
 set summary [list [timing_summary "global route"]]
 
+# chain-table margin
+# After detailed routing the chain table's loop nets carry 20 to 36% more
+# capacitance than the global route's estimate (route-05-loss), while the
+# block as a whole is within 0.3% of the RC table. Setup repair here
+# therefore sees the cells on paths into the chain table's registers within 150 ps of failing with a
+# late data derate 10% above the constraints' 5%, which leaves them about
+# the 100 ps that extraction took on route-05. The derate is for repair
+# only and is set back to the constraints' value before any report.
+proc chain_table_cells {} {
+    set cells {}
+    foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -slack_max 150 -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL" && ![string match fakeram* [get_property $inst ref_name]]} {
+                dict set cells [get_full_name $inst] $inst
+            }
+        }
+    }
+    return [dict values $cells]
+}
+proc chain_table_margin {late} {
+    global chain_cells
+    if {![info exists chain_cells]} {
+        set chain_cells [chain_table_cells]
+    }
+    set cells $chain_cells
+    set_timing_derate -data -cell_delay -late $late $cells
+    puts [format "chain-table margin: late data derate %.3f on %d cells" $late [llength $cells]]
+}
+
 # repair on global-route parasitics
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/6_congestion_repair_design.rpt
 estimate_parasitics -global_routing
+chain_table_margin 1.155
 repair_timing -setup -setup_margin 10 -repair_tns 100
+chain_table_margin 1.05
 repair_timing -hold -hold_margin 8
 global_route -start_incremental
 detailed_placement
