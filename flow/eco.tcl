@@ -191,102 +191,17 @@ puts $report [state "after the swap"]
 set setup_swap [slack slow max]
 write_db $flow_dir/6_eco_swap.odb
 
-# slew by sizing
-# The driver of each net with a pin over the slew limit takes the next
-# larger cell of its family (same function, same threshold voltage), up to
-# three steps. The net's wires are kept while it is sized, so the new cell
-# is timed on the net's extracted parasitics; it is placed and the nets on
-# it are routed again below. Cells are swapped in the database directly,
-# before the global router is started: the resizer's sizing stopped with
-# RSZ-0074 and signal 11 on the routed block (runs/route-05-loss.rst).
-proc drive_strength {master_name} {
-    if {![regexp {^([A-Z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|SL)$} $master_name -> base drive variant vt]} {
-        return ""
-    }
-    regsub {^p} $drive {0p} drive
-    return [list $base [string map {p .} $drive] $variant $vt]
-}
-proc next_size {master_name} {
-    global dont_use_cells
-    set own [drive_strength $master_name]
-    if {$own eq ""} {
-        return ""
-    }
-    lassign $own base drive - vt
-    set own_area [get_property [lindex [get_lib_cells */$master_name] 0] area]
-    set best ""
-    foreach lib_cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
-        set name [get_name $lib_cell]
-        set other [drive_strength $name]
-        if {$other eq "" || [lindex $other 0] ne $base || $name in $dont_use_cells} {
-            continue
-        }
-        set area [get_property $lib_cell area]
-        if {[lindex $other 1] > $drive && $area > $own_area && ($best eq "" || $area < [lindex $best 1])} {
-            set best [list $name $area]
-        }
-    }
-    return [lindex $best 0]
-}
-proc slew_violators {} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 1
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    if {[llength $pins] != [sta::max_slew_violation_count]} {
-        error "read [llength $pins] slew violators from the report, the timer counts [sta::max_slew_violation_count]"
-    }
-    return $pins
-}
-set sized {}
-for {set step 1} {$step <= 3} {incr step} {
-    set drivers {}
-    foreach name [slew_violators] {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} {
-            continue
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
-        }
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-            set db_inst [sta::sta_to_db_inst [$driver instance]]
-            if {$db_inst ne "NULL" && $db_inst ne "" && ![[$db_inst getMaster] isBlock]} {
-                dict set drivers [$db_inst getName] $db_inst
-            }
-        }
-    }
-    set count 0
-    dict for {name db_inst} $drivers {
-        set larger [next_size [[$db_inst getMaster] getName]]
-        if {$larger ne ""} {
-            $db_inst swapMaster [[ord::get_db] findMaster $larger]
-            dict set sized $name 1
-            incr count
-        }
-    }
-    puts $report [format "slew sizing step %d: %d driving cells, %d sized up; %d slew violations, setup WNS %.1f ps" \
-        $step [dict size $drivers] $count [sta::max_slew_violation_count] [slack slow max]]
-    flush $report
-    if {$count == 0} {
-        break
-    }
-}
-
 # hold repair
 # Hold is repaired with new cells, on the extracted parasitics of the
 # routed block. Nets that the repair makes are timed on a wire-load
 # estimate (EST-0027) until they are routed, so the stage extracts the
 # block again at its end and keeps the swapped database when setup came
-# out worse. Setup and slew are not repaired this way: buffering on the
-# wire-load estimate left setup worse (signoff-02).
-set physical [expr {[dict size $sized] > 0 || [slack slow min] < 0.0 || [slack fast min] < 0.0}]
+# out worse, or when the router cannot finish without violations. Setup is
+# not repaired this way: buffering on the wire-load estimate left setup
+# worse (signoff-02). Slew is not repaired here: drivers sized up before
+# the incremental global route left the detailed router with 4,062
+# violations after 64 passes (eco-02).
+set physical [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0}]
 if {$physical} {
     global_route -start_incremental
     repair_timing -hold -hold_margin 5
@@ -356,7 +271,7 @@ if {$physical} {
     # only when the session ends.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1} message]
+        set failed [catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter 30} message]
         set router_text [utl::teeStringEnd]
         if {!$failed} {
             break
@@ -394,43 +309,46 @@ if {$physical} {
         puts "detailed route attempt $attempt stopped with DRT-1231, wires removed on [dict size $cells] cells"
     }
     set violations [detailed_route_num_drvs]
-    write_db $flow_dir/6_eco.odb
-    if {$violations} {
-        error "ECO routing left $violations violations, see $report_dir/6_eco_drc.rpt"
-    }
-    if {![design_is_routed]} {
-        error "nets are left unrouted after the ECO"
-    }
+    write_db $flow_dir/6_eco_routed.odb
 
-    # state after the ECO
-    # Extraction drops the router's patches from the database in memory, so it
-    # runs only after the database is written.
-    set platform_dir [file dirname [file dirname $tech_lef]]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $flow_dir/6_eco.spef
-    foreach corner $flow_corners {
-        read_spef -corner $corner $flow_dir/6_eco.spef
-    }
-    set changed 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [footprint $inst]} {
-            incr changed
-        }
-    }
-    puts $report "cells new, resized or moved $changed, nets rerouted $rerouted"
-    puts $report [state after]
-    set setup_after [slack slow max]
-
-    # The new cells are kept only when they leave setup no worse than the swap
-    # alone did; otherwise the swapped database, whose wires are the routed
-    # block's, stands as the ECO's result, and the report says so.
-    if {$setup_after < $setup_swap - 1.0} {
-        puts $report [format "setup after the repair with new cells (%.1f ps) is worse than after the swap (%.1f ps): 6_eco.odb is the swapped database 6_eco_swap.odb" \
-            $setup_after $setup_swap]
+    # The new cells are kept only when the router finishes without
+    # violations and they leave setup no worse than the swap alone did;
+    # otherwise the swapped database, whose wires are the routed block's,
+    # stands as the ECO's result, and the report says so.
+    if {$violations || ![design_is_routed]} {
+        puts $report "the router left $violations violations (see 6_eco_drc.rpt) or unrouted nets after the repair with new cells: 6_eco.odb is the swapped database 6_eco_swap.odb"
         file copy -force $flow_dir/6_eco_swap.odb $flow_dir/6_eco.odb
         file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
+    } else {
+        # state after the ECO
+        # Extraction drops the router's patches from the database in
+        # memory, so it runs only after the database is written.
+        set platform_dir [file dirname [file dirname $tech_lef]]
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $flow_dir/6_eco_routed.spef
+        foreach corner $flow_corners {
+            read_spef -corner $corner $flow_dir/6_eco_routed.spef
+        }
+        set changed 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters $name] || [dict get $masters $name] ne [footprint $inst]} {
+                incr changed
+            }
+        }
+        puts $report "cells new, resized or moved $changed, nets rerouted $rerouted"
+        puts $report [state after]
+        set setup_after [slack slow max]
+        if {$setup_after < $setup_swap - 1.0} {
+            puts $report [format "setup after the repair with new cells (%.1f ps) is worse than after the swap (%.1f ps): 6_eco.odb is the swapped database 6_eco_swap.odb" \
+                $setup_after $setup_swap]
+            file copy -force $flow_dir/6_eco_swap.odb $flow_dir/6_eco.odb
+            file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
+        } else {
+            file copy -force $flow_dir/6_eco_routed.odb $flow_dir/6_eco.odb
+            file copy -force $flow_dir/6_eco_routed.spef $flow_dir/6_eco.spef
+        }
     }
 } else {
     # no new cell: the swapped database is the result and its wires and
