@@ -28,14 +28,23 @@ The SRAM clock pins are taken off the macro branch of the tree and driven from
 the register tree, so that the capture registers beside each macro and the
 macro itself see nearly the same arrival.
 
-The tree builder gives the clock gates one tree and the free registers
-another (``clk_regs``). The two part at the clock port and are balanced by
-delay buffers on the tree stage's wire estimate, so the 5% derates act on
-both whole paths. After extraction of the rebuilt block (route-05), the
-gated chain-table registers arrive 38 ps later on average than the free ones
-(492 against 454 ps at SS), where the tree stage estimated 13 ps. The
-chain-table loop from a gated launch to a free capture carries that skew,
-and balancing the gated subtrees is open.
+One BUFx16f beside the ``clk`` port takes the whole clock net before the
+tree is built (``clkbuf_port_clk``). The tree builder gives the clock gates
+one tree and the free registers another (``clk_root_regs``); both part below
+that buffer, so the port's own delay is common to every launch and capture
+pair and common-path pessimism removal credits it. Without the buffer the two
+trees parted at the port and the credit on paths between them was 0.0 ps
+(route-05-loss); with it the global route's total negative slack before
+repair fell from -2,065 to -389 ps on the same placement (route-07).
+
+The two trees are balanced by delay buffers on the tree stage's wire
+estimate, so the 5% derates act on each below the root buffer. After
+extraction the subtrees below the chain table's clock gates (an ICGx1 and
+two levels of buffers) come out later than estimated: on route-07 the gated
+chain-table registers arrive 44.5 ps later on average than the free ones
+(433.3 against 388.8 ps at SS), where the tree stage estimated 10.6 ps. The
+chain-table loop from a gated launch to a free capture carries that skew.
+Balancing the gated subtrees on better estimates is open.
 
 Resets
 ------

@@ -15,10 +15,10 @@ synth       ORFS                ``1_synth.v``           synthesis at SS, LVT and
 floorplan   floorplan.tcl       ``2_floorplan.odb``     outline, macros, M7 band obstructions, taps
 pdn         pdn.tcl             ``3_pdn.odb``           M1 to M9 grid, SRAM straps
 place       place.tcl           ``4_place.odb``         scan swap, chains, pins, placement, repair
-cts         cts.tcl             ``5_cts.odb``           trees, SRAM clock pins, chain restitch, repair
+cts         cts.tcl             ``5_cts.odb``           root buffer, trees, SRAM clock pins, restitch
 groute      groute.tcl          ``6_groute.odb``        global route, repair on its parasitics
 route       route.tcl           ``6_route.odb``         detailed route, band check, extraction
-eco         eco.tcl             ``6_eco.odb``           repair on extracted parasitics, reroute
+eco         eco.tcl             ``6_eco.odb``           VT swap, sizing, hold repair, reroute
 final       final.tcl           ``6_final.odb``         fill, router check, netlist, SPEF, GDS
 views       views.tcl           ``views/``              abstract, timing models, hand-off copies
 ==========  ==================  ======================  ==================================================
@@ -57,7 +57,7 @@ stage       parasitics                 setup margin    hold margin
 place       placement estimate         20 ps           not repaired
 cts         placement estimate         20 ps           5 ps
 groute      global route               10 ps           8 ps
-eco         OpenRCX extraction         5 ps            5 ps
+eco         OpenRCX extraction         0 ps (swap)     5 ps
 ==========  =========================  ==============  =============
 
 The clock tree stage estimates clock wires with the table's M5 and M6
@@ -91,7 +91,16 @@ that lose most sit behind the chain table's broadcast nets, which run side
 by side over the whole table and carry far more coupling capacitance than
 the table's average value per micron gives them. The placement figures
 compare ideal clocks with the built tree, so they also hold the clock skew.
-Until the margins are covered, the ECO stage repairs what extraction shows.
+
+Chain-table margin. During setup repair at global route, and only there,
+the cells on paths into chain-table registers that are within 150 ps of
+failing see a late data derate of 1.155 instead of the constraints' 1.05.
+Extraction added 20 to 36% capacitance to these nets on route-05, about
+100 ps on the loop; the derate has the repair leave that margin on them
+alone (route-07: +51.6 ps after repair against +10.3 ps without it, for
+25 um2 of cell area). It is set back to the constraints' value before hold
+repair and before any report. Until the margins are covered, the ECO stage
+repairs what extraction shows.
 
 RC table
 --------
@@ -128,20 +137,41 @@ ECO stage
 ---------
 
 The ECO stage reads the routed block with its extracted parasitics at SS
-and FF and repairs slew and capacitance, then setup to a 5 ps margin, then
-hold. Endpoints that hold repair leaves get a delay buffer of their own.
-Unchanged cells are locked during placement, so that only new and resized
-cells move, and the wires of every net whose pins changed or moved are
-removed and routed again. Nets that the repair changes are timed with a
-wire-load estimate until they are routed, so the repair's own slack figure
-is optimistic (in signoff-02 its slew buffers drove up to 35 fF once routed
-and setup fell from -97.6 to -181.7 ps). The stage extracts the block again
-at its end, and when setup is then worse than before the ECO, the routed
-database and its SPEF are taken as the ECO's result and the report says
-so; that rule has not yet run. Repair by sizing alone was tried on
-route-05 and stopped: inside the incremental global route with RSZ-0074,
-and before it with signal 11 in the global router's callback
-(runs/route-05-loss.rst).
+and FF and works in this order:
+
+1. Setup, by threshold voltage. The kit's LVT and SLVT cells have the same
+   outline and pin shapes and differ only in their threshold-voltage
+   layers, so a swap changes neither placement nor wires, and the extracted
+   parasitics stay exact. Each pass takes the worst path to every endpoint
+   that fails setup and swaps the LVT cells of its data path (scan
+   flip-flops included, clock-tree cells and clock gates not) to SLVT, while
+   the SLVT share stays under 30% of the cells (the specification allows
+   35%). A swapped cell that lies on a path failing hold beyond the hold
+   slack before the ECO goes back to LVT and is not swapped again. The
+   swapped database is written as ``6_eco_swap.odb``.
+2. Hold, by the resizer with new cells; endpoints that it leaves get a
+   delay buffer of their own.
+
+Unchanged cells (same outline and place; a threshold-voltage swap counts as
+unchanged) are locked during placement, so that only new and resized cells
+move, and the wires of every net whose pins changed or moved are removed
+and routed again. Nets that the hold repair makes are timed with a
+wire-load estimate until they are routed, so the stage extracts the block
+again at its end, and when setup is then more than 1 ps worse than after
+the swap, the swapped database with the routed block's SPEF is taken as the
+ECO's result and the report says so; the same holds when the router does
+not finish without violations within 30 passes. When nothing needs new
+cells the swapped database is the result. Slew is not repaired in the ECO:
+drivers sized up by script before the incremental global route left the
+detailed router with 4,062 violations after 64 passes (eco-02).
+
+The earlier ECO repaired setup with the resizer's buffering on the wire-load
+estimate, and setup fell from -97.6 to -181.7 ps once routed (signoff-02).
+Repair by the resizer's sizing alone stopped inside the incremental global
+route with RSZ-0074, and before it with signal 11 in the global router's
+callback (runs/route-05-loss.rst). On route-06's block the swap alone took
+setup from -99.0 to -33.5 ps, and on route-07's from -76.7 to -7.9 ps
+(eco-02).
 
 The router can stop with DRT-1231 (a pin without an access point) on a cell
 beside the edits whose nets were left routed. The stage then removes the

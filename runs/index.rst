@@ -198,3 +198,33 @@ is taken with ideal clocks and placement-estimated wires.
      - not run
      - 56,115
      - 57%
+   * - :doc:`route-06`
+     - frozen RTL, commit ccaeb3c (clean rebuild)
+     - detailed route, extracted; ECO killed for memory
+     - -99.0
+     - -45,206
+     - -19.4 (FF)
+     - 0
+     - 0 router violations
+     - 55,507 after the tree
+     - 58%
+   * - :doc:`route-07`
+     - frozen RTL, flow of commit 653ea2b (scratch)
+     - clock root and chain-table margin; global route, detailed route, extracted
+     - +51.6 at global route, -76.7 extracted
+     - -9,355
+     - -14.6 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - 58%
+   * - :doc:`eco-02`
+     - frozen RTL, flow of commits 653ea2b and 385ba8c (scratch)
+     - threshold-voltage swap on the extracted blocks of route-06 and route-07
+     - -33.5 (route-06), +0.7 (route-07), swap alone
+     - not recorded
+     - not finished
+     - not run
+     - 4,062 router violations with slew sizing (dropped)
+     - 56,328
+     - 58%
