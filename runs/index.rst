@@ -228,3 +228,33 @@ is taken with ideal clocks and placement-estimated wires.
      - 4,062 router violations with slew sizing (dropped)
      - 56,328
      - 58%
+   * - :doc:`route-08`
+     - frozen RTL, flow of commit 385ba8c with a 20% slew margin (scratch)
+     - global route, repaired
+     - +56.7
+     - 0
+     - +4.5 (FF)
+     - 0
+     - not run
+     - not recorded
+     - 58%
+   * - :doc:`signoff-03`
+     - frozen RTL, commit 385ba8c (clean rebuild)
+     - detailed route, extracted
+     - -77.3
+     - -7,176
+     - -11.9 (FF)
+     - 0
+     - 0 router violations
+     - 56,331
+     - 58%
+   * - :doc:`signoff-03`
+     - frozen RTL, commit 385ba8c (clean rebuild)
+     - swap ECO, final, whole sign-off run
+     - +0.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - 56,426
+     - 58%
