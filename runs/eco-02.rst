@@ -66,3 +66,8 @@ restarted by the stage. That session was stopped in its second routing
 attempt, because signoff-03's detailed route was starting and two routes
 do not fit in memory (route-06). The hold result therefore comes from
 signoff-03.
+
+In signoff-03 the stage swapped 767 cells in its first pass and 90 more in
+the next 18 (setup -77.3 to -1.8 ps, SLVT 13.1%), then repaired hold with
+95 buffers and routed them clean after one DRT-1231 restart; after its own
+extraction setup was +0.9 ps and hold +3.3 ps (runs/signoff-03.rst).

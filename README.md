@@ -12,41 +12,41 @@ single-port SRAMs, about 48,000 cells, closed at the slow corner (0.63 V,
 
 <img src="runs/6_final.png" width="480" alt="routed block: nine SRAMs along the north edge, logic and routing in the band below">
 
-The picture shows the cells of the routed block of run signoff-02 (SRAMs
+The picture shows the cells of the routed block of run signoff-03 (SRAMs
 grey, chain-table cells red, other cells blue, M7 bands orange).
 
-**Status: not signed off.** The frozen RTL was rebuilt from a clean checkout by `make signoff` (signoff-02): routed with no router violation, filled, streamed to GDS, with the hand-off views and the whole sign-off run. 25 groups of checks pass, the proof against the RTL among them. Setup at SS misses by 97.6 ps after detailed routing (route-05), because the clock gates' subtrees in the chain table arrive 38 ps later after extraction than the tree stage estimated, and by 181.7 ps after the ECO stage, whose slew buffers were sized on a wire-load estimate. Hold misses by 2 ps at FF on one endpoint, 404 pins exceed the slew limit, and the RC table misses its 10% on M7. The open items stand in `signoff/pending`.
+**Status: not signed off.** The frozen RTL was rebuilt from a clean checkout by one uninterrupted `make signoff` (signoff-03, commit 385ba8c): routed with no router violation, filled, streamed to GDS, with the hand-off views, the whole sign-off run and the project's own scripts. Setup and hold are met in both modes at SS, TT and FF (setup +0.9 ps at SS, hold +3.3 ps at FF) after the ECO stage, which swaps LVT cells of failing paths to their SLVT twins on the extracted block. 26 groups of checks pass. Open: 1,100 pins over the 250 ps slew limit at SS and one pin 0.17 fF over its capacitance limit (electrical), the RC table's M7 capacitance (+20.8%), the stage-margin script (it stopped on signoff-03's segments) and the run record. The open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run signoff-02, the clean rebuild of the frozen RTL with
-`make signoff` (commits 82fd1ff and 30dc47c, see `runs/signoff-02.rst`),
-unless another run is named.
+Figures come from run signoff-03, the clean rebuild with `make signoff` at
+commit 385ba8c (see `runs/signoff-03.rst`), unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | -181.7 ps after the ECO (2,328 endpoints); -97.6 ps routed and extracted before it; +11.6 ps at global route | signoff-02, route-05 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | -2.0 ps at FF (1 endpoint), +22.0 ps at SS | signoff-02 |
-| slew | Liberty and SDC limits | 404 pins over 250 ps at SS, worst 596 ps | signoff-02 |
-| ring clock | 10 ns, asynchronous | met in both modes | signoff-02 |
-| modes | func and shift | both timed at SS, TT and FF | signoff-02 |
-| port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; sdc and clocks checks pass | signoff-02 |
-| throughput | 850 Mpixel/s | 850.3 Mpixel/s (testbench workload) | signoff-02 |
-| size | about 48,000 cells | 49,045 synthesized (ENTRIES 66, with the compare copies), 56,733 routed | signoff-02 |
-| SLVT share | at most 35% of cells | 11.7% of the final netlist | signoff-02 |
+| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +0.9 ps after the ECO (0 endpoints failing); -77.3 ps routed and extracted before it; +42.8 ps at global route | signoff-03 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +3.3 ps at FF, +12.1 ps at SS | signoff-03 |
+| slew | Liberty and SDC limits | 1,100 pins over 250 ps at SS (116 at TT, 32 at FF), worst 358.4 ps | signoff-03 |
+| capacitance | Liberty limits | one pin over: 23.21 fF against 23.04 fF at SS | signoff-03 |
+| ring clock | 10 ns, asynchronous | met in both modes | signoff-03 |
+| modes | func and shift | both timed at SS, TT and FF | signoff-03 |
+| port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; sdc and clocks checks pass | signoff-03 |
+| throughput | 850 Mpixel/s | 850.3 Mpixel/s (testbench workload) | signoff-03 |
+| size | about 48,000 cells | 49,036 synthesized (ENTRIES 66, with the compare copies), 50,451 placed with scan, 56,426 after the ECO | signoff-03 |
+| SLVT share | at most 35% of cells | 13.0% of the final netlist | signoff-03 |
 | outline | rectangle, 1.6:1, 54% | die 242.688 x 152.280 um (1.594), core 239.760 x 150.120 um, 53.99% at floorplan | signoff-02 |
-| pins | pixel stream and ring west, segments east | floorplan check passes | signoff-02 |
-| layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | route-05 |
-| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% (estimate, SRAMs at 2 mW) | signoff-02 |
-| RC correlation | placement and global-route R and C within 10% of OpenRCX | M2 to M6 within 8.6%, signal and clock estimates within 4.3%; M7 C +29.6% fails | signoff-02 |
-| stage margins | written per stage, covering the move to sign-off | global route loses up to 131.8 ps against its 10 ps margin, placement up to 439.5 ps against 20 ps | signoff-02 |
-| scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-02 |
-| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-02 |
-| netlist against RTL | proved | proved, every flip-flop under its RTL name; the check failed only on its two pending rows, now removed | signoff-02 |
-| power | estimate | 51.7 mW at TT on the workload | signoff-02 |
+| pins | pixel stream and ring west, segments east | floorplan check passes | signoff-03 |
+| layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | signoff-03 |
+| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% on VDD, 1.36% on VSS (estimate, SRAMs at 2 mW) | signoff-03 |
+| RC correlation | placement and global-route R and C within 10% of OpenRCX | M2 to M6 within 5.1%, signal and clock estimates within 3.8%; M7 C +20.8% fails | signoff-03 |
+| stage margins | written per stage, covering the move to sign-off | no figure on signoff-03 (the script stopped with GRT-0263); on signoff-02 global route lost up to 131.8 ps against its 10 ps margin, placement up to 439.5 ps against 20 ps | signoff-03, signoff-02 |
+| scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-03 |
+| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-03 |
+| netlist against RTL | proved | proved, every flip-flop under its RTL name | signoff-03 |
+| power | estimate | 52.0 mW at TT on the workload | signoff-03 |
 
 ## Building
 
