@@ -230,12 +230,12 @@ is taken with ideal clocks and placement-estimated wires.
      - 58%
    * - :doc:`route-08`
      - frozen RTL, flow of commit 385ba8c with a 20% slew margin (scratch)
-     - global route, repaired
-     - +56.7
+     - global route, repaired; detailed route, extracted (214 slew pins)
+     - +56.7 at global route, -53.4 extracted
+     - -3,607
+     - -14.1 (FF)
      - 0
-     - +4.5 (FF)
-     - 0
-     - not run
+     - 0 router violations
      - not recorded
      - 58%
    * - :doc:`signoff-03`

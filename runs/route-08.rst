@@ -20,7 +20,14 @@ slews to 200 ps on the global route's estimate::
   setup WNS before setup repair         -131.9 ps         -132.0 ps (margin derate on)
   global route, repaired                +51.6 / +7.9 ps   +56.7 / +4.5 ps   (setup at SS / hold at FF)
 
-The margin costs nothing in setup at global route. Whether it takes the
-extracted slews under 250 ps is not known: the trial was not routed,
-because the detailed route of signoff-03 needed the memory. The change is
-not in the flow of signoff-03 (commit 385ba8c).
+The margin costs nothing in setup at global route. The trial was then
+routed and extracted (ten threads, after signoff-03 had finished)::
+
+  routed, extracted: setup WNS -53.4 ps, TNS -3607.0 ps at slow, hold WNS -26.9 ps at slow, -14.1 ps at fast
+  router violations 0, antenna nets 0, signal shapes in reserved M7 bands 0, on M8 and M9 0
+  slew violations 214, capacitance violations 0          (route-07 on the same tree: 1,139 and 0)
+
+So the margin cuts the extracted slew violations by a factor of five and
+leaves 23 ps more setup slack before the ECO. The ECO, final and sign-off
+stages were not run on it, and the change is not in the flow of signoff-03
+(commit 385ba8c); it is the next change to the flow.
