@@ -83,3 +83,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_throughput_mpixel_s"
 min = 850.0
+
+# outline at the starting utilization of 54%, fixed at RTL freeze
+# (die 242.688 x 152.280 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36957.0
