@@ -109,7 +109,12 @@ proc chain_table_margin {late} {
 }
 
 # repair on global-route parasitics
-repair_design
+# Slews are repaired to 200 ps, 20% inside the constraints' 250 ps, because
+# extraction gives the long nets in the chain table's region more
+# capacitance than the global route's estimate. At the limit itself about
+# 1,140 pins were over it after extraction (route-07); with the margin 214
+# (route-08).
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/6_congestion_repair_design.rpt
