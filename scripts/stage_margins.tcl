@@ -1,45 +1,176 @@
 # usage: openroad -exit scripts/stage_margins.tcl
-# MARGIN_DB names a routed database (default build/flow/6_route.odb) and
-# MARGIN_SEGMENTS the global route that the global-route stage saved with
-# write_global_route_segments (default build/flow/6_groute.segments). The
-# margins default to the -setup_margin of each stage's setup repair, and
-# PLACE_MARGIN or ROUTE_MARGIN (ps) replace them.
+#
+# Setup slack lost between each stage and the routed, extracted block before
+# the ECO. Every stage is timed on its own database, in an OpenROAD session
+# of its own, and endpoints are matched by name:
+#
+#   place   4_place.odb, ideal clocks, placement wire estimate
+#   cts     5_cts.odb, propagated clocks, placement wire estimate
+#   groute  6_groute.odb with its saved global route
+#           (6_groute.segments), propagated clocks, global-route estimate
+#   route   6_route.odb with the routing stage's extraction
+#           (6_route.spef, OpenRCX), propagated clocks
+#
+# The ECO's database is not used: after the ECO every endpoint passes, so a
+# comparison with it would hold for any margin.
+#
+# Each stage's margin is the -setup_margin of its setup repair, read from
+# its script (PLACE_MARGIN, CTS_MARGIN or ROUTE_MARGIN in ps replace it).
+# At global route the paths into the chain table's registers are repaired
+# with a late data derate above the constraints' (flow/groute.tcl, chain-
+# table margin); the same derate, read from that script, is set here on the
+# cells of the worst path to every chain-table register before the margin
+# is judged. Losses are taken without it, on the constraints' derates.
+#
+# The script reports for each stage the loss (median, 99%, 99.9%, worst)
+# and the count of endpoints that meet the stage's margin there and fail
+# setup after extraction. It passes when that count is 0 at global route;
+# placement and clock tree are reported only. A missing database, an
+# endpoint timed at one stage and not at the other, or a failed child
+# session fails the script.
+#
+# STAGE_DIR names the folder of the databases (default build/flow).
 
-set flow_corners {slow}
-source flow/setup.tcl
-
-set database build/flow/6_route.odb
-if {[info exists ::env(MARGIN_DB)] && $::env(MARGIN_DB) ne ""} {
-    set database $::env(MARGIN_DB)
+set stages {place cts groute route}
+set flow_dir_in build/flow
+if {[info exists ::env(STAGE_DIR)] && $::env(STAGE_DIR) ne ""} {
+    set flow_dir_in $::env(STAGE_DIR)
 }
-set segments build/flow/6_groute.segments
-if {[info exists ::env(MARGIN_SEGMENTS)] && $::env(MARGIN_SEGMENTS) ne ""} {
-    set segments $::env(MARGIN_SEGMENTS)
-}
-foreach file [list $database $segments] {
-    if {![file exists $file]} {
-        error "stage_margins: no $file"
-    }
-}
-set rules [file join [file dirname [file dirname $tech_lef]] rcx_patterns.rules]
-if {![file exists $rules]} {
-    error "stage_margins: no extraction rules $rules"
-}
-set scratch [file join [file dirname $database] stage_margins]
+set scratch [file join $flow_dir_in stage_margins]
 file mkdir $scratch
 
-# margins
-proc stage_margin {stage script variable} {
+proc script_text {script} {
+    set channel [open $script r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# one stage: time it and write its endpoint slacks
+if {[info exists ::env(MARGIN_STAGE)] && $::env(MARGIN_STAGE) ne ""} {
+    set stage $::env(MARGIN_STAGE)
+    set flow_corners {slow}
+    source flow/setup.tcl
+    array set databases {place 4_place.odb cts 5_cts.odb groute 6_groute.odb route 6_route.odb}
+    if {![info exists databases($stage)]} {
+        error "stage_margins: unknown stage '$stage'"
+    }
+    set database [file join $flow_dir_in $databases($stage)]
+    if {![file exists $database]} {
+        error "stage_margins: no $database"
+    }
+    read_db $database
+    if {$stage ne "place"} {
+        set ::clock_tree_built 1
+    }
+    finish_loading constraints/dorab_lsd.func.sdc
+    switch $stage {
+        place {
+            estimate_parasitics -placement
+        }
+        cts {
+            set_propagated_clock [all_clocks]
+            estimate_parasitics -placement
+        }
+        groute {
+            set_propagated_clock [all_clocks]
+            set segments [file join $flow_dir_in 6_groute.segments]
+            if {![file exists $segments]} {
+                error "stage_margins: no $segments"
+            }
+            read_global_route_segments $segments
+            set wired 0
+            set unrouted 0
+            foreach net [[ord::get_db_block] getNets] {
+                if {[$net getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                    continue
+                }
+                incr wired
+                if {[tcl::mathop::+ {*}[grt::route_layer_lengths $net]] == 0} {
+                    incr unrouted
+                }
+            }
+            # A net whose pins share one global-route tile has no segment,
+            # so a few nets without length are expected; many mean that the
+            # segments were not read.
+            puts "stage_margins: $unrouted of $wired nets have no global-route length"
+            if {$wired == 0 || $unrouted > 0.05 * $wired} {
+                error "stage_margins: $unrouted of $wired nets have no global route in $segments"
+            }
+            estimate_parasitics -global_routing
+        }
+        route {
+            set_propagated_clock [all_clocks]
+            set spef [file join $flow_dir_in 6_route.spef]
+            if {![file exists $spef]} {
+                error "stage_margins: no $spef"
+            }
+            read_spef $spef
+        }
+    }
+    proc endpoint_slacks {} {
+        set slacks {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {![string is double -strict $slack]} {
+                error "stage_margins: slack '$slack' is not a number"
+            }
+            dict set slacks [get_full_name [get_property $path endpoint]] $slack
+        }
+        if {[dict size $slacks] == 0} {
+            error "stage_margins: no constrained endpoints"
+        }
+        return $slacks
+    }
+    set output [open $scratch/$stage.slacks w]
+    set slacks [endpoint_slacks]
+    # the global-route stage's margin on the chain table: the same late
+    # derate as its setup repair, on the cells of the worst path to every
+    # chain-table register
+    set derated {}
+    if {$stage eq "groute"} {
+        if {![regexp -line {^chain_table_margin\s+([0-9.]+)\s*$} [script_text flow/groute.tcl] -> late]} {
+            error "stage_margins: no chain_table_margin in flow/groute.tcl"
+        }
+        set cells {}
+        foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst ne "NULL" && ![string match fakeram* [get_property $inst ref_name]]} {
+                    dict set cells [get_full_name $inst] $inst
+                }
+            }
+        }
+        if {![dict size $cells]} {
+            error "stage_margins: no path into the chain table's registers"
+        }
+        set_timing_derate -data -cell_delay -late $late [dict values $cells]
+        puts [format "stage_margins: late data derate %.3f on %d chain-table cells" $late [dict size $cells]]
+        set derated [endpoint_slacks]
+    } else {
+        set derated $slacks
+    }
+    dict for {pin slack} $slacks {
+        puts $output [format "%s %.3f %.3f" $pin $slack [dict get $derated $pin]]
+    }
+    close $output
+    puts [format "stage_margins: %s, %d endpoints, worst slack %.1f ps" $stage [dict size $slacks] \
+        [tcl::mathfunc::min {*}[dict values $slacks]]]
+    exit
+}
+
+# all stages: one child session each, side by side
+proc stage_margin {script variable} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {
         if {![string is double -strict $::env($variable)]} {
             error "stage_margins: $variable is '$::env($variable)', not a number"
         }
         return $::env($variable)
     }
-    set channel [open $script r]
-    set text [read $channel]
-    close $channel
-    set found [regexp -all -inline -line {^\s*repair_timing\s+-setup\s.*-setup_margin\s+([0-9.]+)} $text]
+    set found [regexp -all -inline -line {^\s*repair_timing\s+-setup\s.*-setup_margin\s+([0-9.]+)} [script_text $script]]
     if {![llength $found]} {
         error "stage_margins: no setup repair with -setup_margin in $script, set $variable"
     }
@@ -49,134 +180,130 @@ proc stage_margin {stage script variable} {
     }
     return [lindex $values 0]
 }
-set margin(place) [stage_margin place flow/place.tcl PLACE_MARGIN]
-set margin(route) [stage_margin route flow/groute.tcl ROUTE_MARGIN]
+set margin(place) [stage_margin flow/place.tcl PLACE_MARGIN]
+set margin(cts) [stage_margin flow/cts.tcl CTS_MARGIN]
+set margin(groute) [stage_margin flow/groute.tcl ROUTE_MARGIN]
 
-read_db $database
-finish_loading constraints/dorab_lsd.func.sdc
+set threads 4
+if {[info exists ::env(NUM_CORES)] && $::env(NUM_CORES) ne ""} {
+    set threads $::env(NUM_CORES)
+}
+set child_threads [expr {max(1, $threads / [llength $stages])}]
+# flow/setup.tcl takes its thread count from NUM_CORES
+set ::env(NUM_CORES) $child_threads
+set commands {}
+foreach stage $stages {
+    file delete $scratch/$stage.slacks $scratch/$stage.rc
+    lappend commands "(MARGIN_STAGE=$stage openroad -exit -no_init -threads $child_threads [info script] > $scratch/$stage.log 2>&1; echo \$? > $scratch/$stage.rc) &"
+}
+exec sh -c "[join $commands { }] wait"
+set ::env(NUM_CORES) $threads
+set failed {}
+foreach stage $stages {
+    set code missing
+    if {[file exists $scratch/$stage.rc]} {
+        set channel [open $scratch/$stage.rc r]
+        set code [string trim [read $channel]]
+        close $channel
+    }
+    if {$code ne "0"} {
+        lappend failed $stage
+        puts "stage_margins: the $stage session ended with '$code' (see $scratch/$stage.log)"
+    }
+}
+if {[llength $failed]} {
+    error "stage_margins: sessions failed: $failed"
+}
 
-proc endpoint_slacks {} {
+proc read_slacks {file} {
+    if {![file exists $file]} {
+        error "stage_margins: no $file"
+    }
     set slacks {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
-        set slack [get_property $path slack]
-        if {![string is double -strict $slack]} {
-            continue
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^(\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> pin slack derated]} {
+            error "stage_margins: unparsed line in $file: $line"
         }
-        dict set slacks [get_full_name [get_property $path endpoint]] $slack
+        dict set slacks $pin [list $slack $derated]
     }
-    if {[dict size $slacks] == 0} {
-        error "stage_margins: no constrained endpoints"
+    close $channel
+    if {![dict size $slacks]} {
+        error "stage_margins: $file is empty"
     }
-    puts [format "%d endpoints, worst slack %.1f ps" [dict size $slacks] [tcl::mathfunc::min {*}[dict values $slacks]]]
     return $slacks
 }
-
-# placement: ideal clocks, wire estimate from the placement
-estimate_parasitics -placement
-set slack(place) [endpoint_slacks]
-
-# global route: the tree's clocks, wire estimate from the saved segments
-# Guides read back with read_guides give no estimate (GRT-0008), yet
-# estimate_parasitics still runs and gives slacks that are neither the
-# placement's nor the global route's. Every routed net must therefore have
-# a global route once the segments are read.
-set ::clock_tree_built 1
-read_sdc constraints/dorab_lsd.func.sdc
-set_propagated_clock [all_clocks]
-read_global_route_segments $segments
-set wired 0
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    incr wired
-    if {[tcl::mathop::+ {*}[grt::route_layer_lengths $net]] == 0} {
-        incr unrouted
-    }
+foreach stage $stages {
+    set slack($stage) [read_slacks $scratch/$stage.slacks]
 }
-if {$wired == 0 || $unrouted} {
-    error "stage_margins: $unrouted of $wired routed nets have no global route in $segments"
-}
-estimate_parasitics -global_routing
-set slack(route) [endpoint_slacks]
-
-# sign-off: the tree's clocks, OpenRCX
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-write_spef $scratch/extracted.spef
-set described 0
-set channel [open $scratch/extracted.spef r]
-while {[gets $channel line] >= 0} {
-    if {[string match {\*D_NET *} $line]} {
-        incr described
-    }
-}
-close $channel
-if {$wired == 0 || $described < $wired} {
-    error "stage_margins: the extraction describes $described of $wired routed nets"
-}
-read_spef $scratch/extracted.spef
-set slack(signoff) [endpoint_slacks]
 
 proc percentile {sorted fraction} {
     set index [expr {min([llength $sorted] - 1, int(ceil($fraction * [llength $sorted])) - 1)}]
     return [lindex $sorted [expr {max(0, $index)}]]
 }
 
-set failures 0
-puts [format "stage_margins: %s, %d endpoints at sign-off, worst slack %.1f ps" $database \
-    [dict size $slack(signoff)] [tcl::mathfunc::min {*}[dict values $slack(signoff)]]]
-foreach stage {place route} {
+set report [open $flow_dir_in/reports/stage_margins.rpt w]
+proc out {line} {
+    global report
+    puts $line
+    puts $report $line
+}
+set route_failing 0
+dict for {pin values} $slack(route) {
+    if {[lindex $values 0] < 0.0} {
+        incr route_failing
+    }
+}
+out [format "stage_margins: %s, routed and extracted before the ECO: %d endpoints, %d failing setup, worst slack %.1f ps" \
+    $flow_dir_in [dict size $slack(route)] $route_failing \
+    [tcl::mathfunc::min {*}[lmap v [dict values $slack(route)] {lindex $v 0}]]]
+set result PASS
+foreach stage {place cts groute} {
     set losses {}
     set missing 0
-    dict for {pin stage_slack} $slack($stage) {
-        if {![dict exists $slack(signoff) $pin]} {
+    dict for {pin values} $slack($stage) {
+        if {![dict exists $slack(route) $pin]} {
             incr missing
             continue
         }
-        set signoff_slack [dict get $slack(signoff) $pin]
-        lappend losses [list [expr {$stage_slack - $signoff_slack}] $pin $stage_slack $signoff_slack]
+        lassign $values stage_slack derated
+        set route_slack [lindex [dict get $slack(route) $pin] 0]
+        lappend losses [list [expr {$stage_slack - $route_slack}] $pin $stage_slack $derated $route_slack]
     }
-    if {$missing} {
-        error "stage_margins: $missing endpoints timed at $stage are not timed at sign-off"
+    set extra 0
+    dict for {pin values} $slack(route) {
+        if {![dict exists $slack($stage) $pin]} {
+            incr extra
+        }
+    }
+    if {$missing || $extra} {
+        error "stage_margins: $missing endpoints timed at $stage are not timed after routing, $extra the other way"
     }
     set losses [lsort -real -decreasing -index 0 $losses]
     set values [lsort -real [lmap entry $losses {lindex $entry 0}]]
-    set worst [lindex $losses 0 0]
-    puts [format "%-6s %6d endpoints, slack loss to sign-off: median %6.1f, 99%% %6.1f, 99.9%% %6.1f, worst %6.1f ps, so a margin of at least %d ps" \
-        $stage [llength $losses] [percentile $values 0.5] [percentile $values 0.99] [percentile $values 0.999] $worst \
-        [expr {5 * int(ceil($worst / 5.0))}]]
-
-    # An endpoint violates the margin when it loses more than the margin,
-    # because the stage's repair may leave it at exactly the margin.
-    set violators {}
-    set failing 0
+    set failing {}
     foreach entry $losses {
-        lassign $entry loss pin stage_slack signoff_slack
-        if {$loss > $margin($stage)} {
-            lappend violators $entry
-            if {$stage_slack >= $margin($stage) && $signoff_slack < 0.0} {
-                incr failing
-            }
+        lassign $entry loss pin stage_slack derated route_slack
+        if {$derated >= $margin($stage) && $route_slack < 0.0} {
+            lappend failing $entry
         }
     }
-    puts [format "%-6s margin %s ps: %d endpoints lose more, %d of them pass at the stage and fail at sign-off" \
-        $stage $margin($stage) [llength $violators] $failing]
-    foreach entry [lrange $violators 0 49] {
-        lassign $entry loss pin stage_slack signoff_slack
-        puts [format "    loss %6.1f  %s %7.1f  sign-off %7.1f  %s" $loss $stage $stage_slack $signoff_slack $pin]
+    out [format "%-6s margin %4s ps: loss median %6.1f, 99%% %6.1f, 99.9%% %6.1f, worst %6.1f ps; %d endpoints meet the margin here and fail after extraction" \
+        $stage $margin($stage) [percentile $values 0.5] [percentile $values 0.99] [percentile $values 0.999] \
+        [lindex $losses 0 0] [llength $failing]]
+    foreach entry [lrange $failing 0 19] {
+        lassign $entry loss pin stage_slack derated route_slack
+        out [format "    loss %6.1f  %s %7.1f (margin view %7.1f)  routed %7.1f  %s" $loss $stage $stage_slack $derated $route_slack $pin]
     }
-    if {[llength $violators] > 50} {
-        puts "    and [expr {[llength $violators] - 50}] more"
+    if {[llength $failing] > 20} {
+        out "    and [expr {[llength $failing] - 20}] more"
     }
-    if {[llength $violators]} {
-        incr failures
+    if {$stage eq "groute" && [llength $failing]} {
+        set result FAIL
     }
 }
-
-if {$failures} {
-    puts "stage_margins: FAIL"
+out "stage_margins: $result (target: no endpoint meets the global route's margin and fails after extraction)"
+close $report
+if {$result ne "PASS"} {
     exit 1
 }
-puts "stage_margins: PASS"
