@@ -1,7 +1,29 @@
 set flow_corners {slow fast}
 source flow/setup.tcl
 
-read_db $flow_dir/6_route.odb
+# The ECO runs twice. Pass 1 starts from the routed block (6_route) and
+# writes 6_eco1; pass 2 starts from that and writes 6_eco. A pass that
+# finds nothing to fix copies its input.
+set eco_pass 1
+if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne ""} {
+    set eco_pass $::env(ECO_PASS)
+}
+switch -- $eco_pass {
+    1 {
+        set eco_in 6_route
+        set eco_out 6_eco1
+    }
+    2 {
+        set eco_in 6_eco1
+        set eco_out 6_eco
+    }
+    default {
+        error "eco: ECO_PASS is '$eco_pass', not 1 or 2"
+    }
+}
+set tag 6_eco$eco_pass
+
+read_db $flow_dir/$eco_in.odb
 set ::clock_tree_built 1
 finish_loading constraints/dorab_lsd.func.sdc
 set_propagated_clock [all_clocks]
@@ -14,11 +36,11 @@ proc slack {corner side} {
     return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
 }
 
-# The routing stage extracted the block before this session, because
-# extraction drops the router's patches from a database that is then
-# written.
+# The routing stage, or the pass before, extracted the block before this
+# session, because extraction drops the router's patches from a database
+# that is then written.
 foreach corner $flow_corners {
-    read_spef -corner $corner $flow_dir/6_route.spef
+    read_spef -corner $corner $flow_dir/$eco_in.spef
 }
 
 proc state {label} {
@@ -29,13 +51,15 @@ proc state {label} {
     return $line
 }
 
-set report [open $report_dir/6_eco.rpt w]
+set report [open $report_dir/6_eco.rpt [expr {$eco_pass == 1 ? "w" : "a"}]]
+puts $report "ECO pass $eco_pass on $eco_in"
 puts $report [state before]
 if {[slack slow max] >= 0.0 && [slack slow min] >= 0.0 && [slack fast min] >= 0.0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
-    puts $report "nothing to fix, 6_eco.odb is a copy of 6_route.odb"
+    puts $report "nothing to fix, $eco_out.odb is a copy of $eco_in.odb"
     close $report
-    file copy -force $flow_dir/6_route.odb $flow_dir/6_eco.odb
+    file copy -force $flow_dir/$eco_in.odb $flow_dir/$eco_out.odb
+    file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
     puts "nothing to fix"
     exit
 }
@@ -189,21 +213,189 @@ for {set pass 1} {$pass <= 30} {incr pass} {
 }
 puts $report [state "after the swap"]
 set setup_swap [slack slow max]
-write_db $flow_dir/6_eco_swap.odb
+write_db $flow_dir/${tag}_swap.odb
 
-# hold repair
+# hold, slew and capacitance repair
 # Hold is repaired with new cells, on the extracted parasitics of the
 # routed block. Nets that the repair makes are timed on a wire-load
 # estimate (EST-0027) until they are routed, so the stage extracts the
 # block again at its end and keeps the swapped database when setup came
 # out worse, or when the router cannot finish without violations. Setup is
 # not repaired this way: buffering on the wire-load estimate left setup
-# worse (signoff-02). Slew is not repaired here: drivers sized up before
-# the incremental global route left the detailed router with 4,062
-# violations after 64 passes (eco-02).
-set physical [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0}]
+# worse (signoff-02).
+#
+# Slew and capacitance are repaired by sizing up the driver of each net
+# with a pin over the limit, one drive step a round, to the same threshold
+# voltage, inside the incremental global route, so that the router sees
+# the new outlines and pin shapes. The net keeps its extracted wire, so its
+# slew after sizing is exact until the driver moves. Sizing targets 225 ps,
+# 10% inside the constraints' 250 ps, for the driver's move and reroute.
+# eco-02 sized 178 drivers before the incremental session began and left
+# the detailed router with 4,062 violations.
+proc limit_violators {kind} {
+    global report_dir tag
+    set file $report_dir/${tag}_$kind.rpt
+    report_check_types -$kind -violators -digits 1 > $file
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[string match *VIOLATED* $line]} {
+            error "eco: unparsed line in $file: $line"
+        }
+    }
+    return $pins
+}
+# a pin by its full name; a port or an unknown name gives ""
+proc exact_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        return ""
+    }
+    return $pin
+}
+proc violator_drivers {} {
+    set drivers {}
+    foreach kind {max_slew max_capacitance} {
+        foreach name [limit_violators $kind] {
+            set pin [exact_pin $name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq ""} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+                set db_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+                if {$db_inst ne "NULL" && ![[$db_inst getMaster] isBlock]} {
+                    dict set drivers [$db_inst getName] $db_inst
+                }
+            }
+        }
+    }
+    return [dict values $drivers]
+}
+# the next larger cell of the same function and threshold voltage
+proc stronger {db_inst} {
+    global dont_use_cells
+    set name [[$db_inst getMaster] getName]
+    if {![regexp {^(.*?)x[0-9p]+f?_ASAP7_75t_(L|SL)$} $name -> base vt]} {
+        return ""
+    }
+    set current [lindex [get_lib_cells */$name] 0]
+    set area [get_property $current area]
+    set best ""
+    foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
+        set cell_name [get_name $cell]
+        if {$cell_name in $dont_use_cells || ![sta::equiv_cells $current $cell]} {
+            continue
+        }
+        set cell_area [get_property $cell area]
+        if {$cell_area > $area + 1e-6 && ($best eq "" || $cell_area < [lindex $best 1])} {
+            set best [list $cell_name $cell_area]
+        }
+    }
+    return [lindex $best 0]
+}
+proc size_for_limits {report} {
+    set_max_transition 225 [current_design]
+    set sized {}
+    for {set round 1} {$round <= 4} {incr round} {
+        set drivers [violator_drivers]
+        if {![llength $drivers]} {
+            break
+        }
+        set count 0
+        foreach db_inst $drivers {
+            set twin [stronger $db_inst]
+            if {$twin ne ""} {
+                $db_inst swapMaster [[ord::get_db] findMaster $twin]
+                dict set sized [$db_inst getName] $twin
+                incr count
+            }
+        }
+        puts $report [format "slew sizing round %d: %d drivers over 225 ps or their capacitance limit, %d sized up" \
+            $round [llength $drivers] $count]
+        flush $report
+        if {$count == 0} {
+            break
+        }
+    }
+    set_max_transition 250 [current_design]
+    # What sizing left over the limit gets a BUFx4f. Where the driver's own
+    # output is over the limit and it is already the largest of its kind,
+    # the buffer goes beside it and takes over the whole net. Where only
+    # far loads are over it, the wire's resistance is the cause, and the
+    # buffer goes halfway between the driver and those loads and drives
+    # them alone.
+    set violating [limit_violators max_slew]
+    set over {}
+    set far_loads {}
+    foreach name $violating {
+        set pin [exact_pin $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set driver_name [get_full_name $driver]
+        dict set over $driver_name 1
+        if {$driver_name ne $name} {
+            dict lappend far_loads $driver_name $pin
+        }
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set buffered 0
+    set beside 0
+    foreach driver_name [dict keys $over] {
+        set driver [exact_pin $driver_name]
+        set db_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
+            continue
+        }
+        set net [get_nets -of_objects $driver]
+        lassign [$db_inst getLocation] x y
+        if {$driver_name in $violating || ![dict exists $far_loads $driver_name]} {
+            if {[stronger $db_inst] ne ""} {
+                continue
+            }
+            incr buffered
+            incr beside
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+        } else {
+            set far [dict get $far_loads $driver_name]
+            set far_x 0.0
+            set far_y 0.0
+            foreach load $far {
+                lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+                set far_x [expr {$far_x + $load_x}]
+                set far_y [expr {$far_y + $load_y}]
+            }
+            set count [llength $far]
+            incr buffered
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $far \
+                -location [list [expr {0.5 * ($x + $far_x / $count) / $dbu}] [expr {0.5 * ($y + $far_y / $count) / $dbu}]] \
+                -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+        }
+    }
+    puts $report "slew buffers: $buffered, of them $beside beside a driver that has no larger size"
+    return [expr {[dict size $sized] + $buffered}]
+}
+
+set physical [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0
+    || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 if {$physical} {
     global_route -start_incremental
+    set sized [size_for_limits $report]
+    puts $report [state "after sizing $sized drivers"]
     repair_timing -hold -hold_margin 5
     set hold_buffer [lindex $hold_buffers 0]
     set added 0
@@ -260,8 +452,8 @@ if {$physical} {
         }
     }
     puts "wires removed from $rerouted nets"
-    global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
-    write_db $flow_dir/6_eco_placed.odb
+    global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
+    write_db $flow_dir/${tag}_placed.odb
 
     # detailed route
     # The router can stop with DRT-1231 on a pin of a cell beside the edits
@@ -271,7 +463,7 @@ if {$physical} {
     # only when the session ends.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -verbose 1 -droute_end_iter 30} message]
+        set failed [catch {detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1 -droute_end_iter 30} message]
         set router_text [utl::teeStringEnd]
         if {!$failed} {
             break
@@ -309,16 +501,18 @@ if {$physical} {
         puts "detailed route attempt $attempt stopped with DRT-1231, wires removed on [dict size $cells] cells"
     }
     set violations [detailed_route_num_drvs]
-    write_db $flow_dir/6_eco_routed.odb
+    write_db $flow_dir/${tag}_routed.odb
 
     # The new cells are kept only when the router finishes without
-    # violations and they leave setup no worse than the swap alone did;
-    # otherwise the swapped database, whose wires are the routed block's,
-    # stands as the ECO's result, and the report says so.
+    # violations; in pass 2 they must also leave setup met, or no worse
+    # than the swap alone did. Otherwise the swapped database, whose wires
+    # are the pass's input, stands as the pass's result, and the report
+    # says so. Pass 1 keeps a clean reroute that lost setup, because pass
+    # 2 swaps on its extraction.
     if {$violations || ![design_is_routed]} {
-        puts $report "the router left $violations violations (see 6_eco_drc.rpt) or unrouted nets after the repair with new cells: 6_eco.odb is the swapped database 6_eco_swap.odb"
-        file copy -force $flow_dir/6_eco_swap.odb $flow_dir/6_eco.odb
-        file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
+        puts $report "the router left $violations violations (see ${tag}_drc.rpt) or unrouted nets after the repair with new cells: $eco_out.odb is the swapped database ${tag}_swap.odb"
+        file copy -force $flow_dir/${tag}_swap.odb $flow_dir/$eco_out.odb
+        file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
     } else {
         # state after the ECO
         # Extraction drops the router's patches from the database in
@@ -326,35 +520,38 @@ if {$physical} {
         set platform_dir [file dirname [file dirname $tech_lef]]
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-        write_spef $flow_dir/6_eco_routed.spef
+        write_spef $flow_dir/${tag}_routed.spef
         foreach corner $flow_corners {
-            read_spef -corner $corner $flow_dir/6_eco_routed.spef
+            read_spef -corner $corner $flow_dir/${tag}_routed.spef
         }
         set changed 0
+        set new_cells 0
         foreach inst [$block getInsts] {
             set name [$inst getName]
-            if {![dict exists $masters $name] || [dict get $masters $name] ne [footprint $inst]} {
+            if {![dict exists $masters $name]} {
+                incr new_cells
+            } elseif {[dict get $masters $name] ne [footprint $inst]} {
                 incr changed
             }
         }
-        puts $report "cells new, resized or moved $changed, nets rerouted $rerouted"
+        puts $report "cells swapped to SLVT [dict size $swapped], sized up for slew or capacitance $sized, added (hold and slew buffers) $new_cells, moved or resized $changed, nets rerouted $rerouted"
         puts $report [state after]
         set setup_after [slack slow max]
-        if {$setup_after < $setup_swap - 1.0} {
-            puts $report [format "setup after the repair with new cells (%.1f ps) is worse than after the swap (%.1f ps): 6_eco.odb is the swapped database 6_eco_swap.odb" \
+        if {$eco_pass == 2 && $setup_after < 0.0 && $setup_after < $setup_swap - 1.0} {
+            puts $report [format "setup after the repair with new cells (%.1f ps) is worse than after the swap (%.1f ps): $eco_out.odb is the swapped database ${tag}_swap.odb" \
                 $setup_after $setup_swap]
-            file copy -force $flow_dir/6_eco_swap.odb $flow_dir/6_eco.odb
-            file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
+            file copy -force $flow_dir/${tag}_swap.odb $flow_dir/$eco_out.odb
+            file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
         } else {
-            file copy -force $flow_dir/6_eco_routed.odb $flow_dir/6_eco.odb
-            file copy -force $flow_dir/6_eco_routed.spef $flow_dir/6_eco.spef
+            file copy -force $flow_dir/${tag}_routed.odb $flow_dir/$eco_out.odb
+            file copy -force $flow_dir/${tag}_routed.spef $flow_dir/$eco_out.spef
         }
     }
 } else {
     # no new cell: the swapped database is the result and its wires and
     # parasitics are the routed block's
-    puts $report "no repair with new cells needed: 6_eco.odb is the swapped database"
-    file copy -force $flow_dir/6_eco_swap.odb $flow_dir/6_eco.odb
-    file copy -force $flow_dir/6_route.spef $flow_dir/6_eco.spef
+    puts $report "no repair with new cells needed: $eco_out.odb is the swapped database"
+    file copy -force $flow_dir/${tag}_swap.odb $flow_dir/$eco_out.odb
+    file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
 }
 close $report
