@@ -79,16 +79,22 @@ estimate_parasitics -global_routing
 set summary [list [timing_summary "global route"]]
 
 # chain-table margin
-# After detailed routing the chain table's loop nets carry 20 to 36% more
-# capacitance than the global route's estimate (route-05-loss), while the
-# block as a whole is within 0.3% of the RC table. Setup repair here
-# therefore sees the cells on paths into the chain table's registers within 150 ps of failing with a
-# late data derate 10% above the constraints' 5%, which leaves them about
-# the 100 ps that extraction took on route-05. The derate is for repair
-# only and is set back to the constraints' value before any report.
+# After detailed routing the chain table's nets carry 20 to 36% more
+# capacitance than the global route's estimate for the same length
+# (route-05-loss; on route-08 a 47 um M6 net of the loop has 13.7 fF
+# extracted against 10.5 fF estimated), because its broadcast wires run
+# side by side and couple more than the layer's average; the gated
+# launch clock gains 20 to 30 ps as well. The whole block is within 0.3%
+# of the RC table. Setup repair here therefore sees the cells of the
+# worst path to every chain-table register with a late data derate above
+# the constraints' 5%. The figure is set by scripts/stage_margins.tcl on
+# route-08's block (margin-01): with 1.155, 75 endpoints met the 10 ps
+# margin at global route and failed after extraction; with 1.18, none.
+# The derate is for repair only and is set back to the constraints' value
+# before any report; stage_margins reads it from the line below.
 proc chain_table_cells {} {
     set cells {}
-    foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -slack_max 150 -group_path_count 100000 -endpoint_path_count 1] {
+    foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
             if {$inst ne "NULL" && ![string match fakeram* [get_property $inst ref_name]]} {
@@ -119,7 +125,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/6_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-chain_table_margin 1.155
+chain_table_margin 1.18
 repair_timing -setup -setup_margin 10 -repair_tns 100
 chain_table_margin 1.05
 repair_timing -hold -hold_margin 8

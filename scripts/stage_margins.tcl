@@ -132,9 +132,13 @@ if {[info exists ::env(MARGIN_STAGE)] && $::env(MARGIN_STAGE) ne ""} {
     # chain-table register
     set derated {}
     if {$stage eq "groute"} {
-        if {![regexp -line {^chain_table_margin\s+([0-9.]+)\s*$} [script_text flow/groute.tcl] -> late]} {
+        # the largest of the script's settings is the one its setup repair
+        # sees; the other sets the derate back
+        set found [regexp -all -inline -line {^chain_table_margin\s+([0-9.]+)\s*$} [script_text flow/groute.tcl]]
+        if {![llength $found]} {
             error "stage_margins: no chain_table_margin in flow/groute.tcl"
         }
+        set late [tcl::mathfunc::max {*}[lmap {- value} $found {set value}]]
         set cells {}
         foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
             foreach pin [[$path_end path] pins] {
