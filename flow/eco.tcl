@@ -393,6 +393,13 @@ proc size_for_limits {report} {
 set physical [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0
     || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 if {$physical} {
+    # The incremental route takes the global-route stage's layer
+    # adjustments and resistance-aware assignment. Without them signoff-04's
+    # first pass moved the rerouted nets of the sized drivers onto M2 and M3
+    # (a BUFx4's net went from 35.6 to 48.1 fF and its loads to 457 ps).
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.40
+    set_global_routing_layer_adjustment M4-M7 0.20
     global_route -start_incremental
     set sized [size_for_limits $report]
     puts $report [state "after sizing $sized drivers"]
@@ -452,7 +459,7 @@ if {$physical} {
         }
     }
     puts "wires removed from $rerouted nets"
-    global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
+    global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/${tag}_congestion.rpt
     write_db $flow_dir/${tag}_placed.odb
 
     # detailed route
@@ -497,7 +504,7 @@ if {$physical} {
                 }
             }
         }
-        global_route -end_incremental
+        global_route -end_incremental -resistance_aware
         puts "detailed route attempt $attempt stopped with DRT-1231, wires removed on [dict size $cells] cells"
     }
     set violations [detailed_route_num_drvs]
