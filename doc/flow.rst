@@ -26,23 +26,173 @@ views       views.tcl           ``views/``              abstract, timing models,
 Technology set-up
 -----------------
 
-``scripts/tech_setup.tcl`` writes the set-up from the installed ASAP7
-platform and only removes or tightens what the kit offers:
+``scripts/tech_setup.tcl`` builds the technology set-up from the installed
+ASAP7 platform (``$FLOW_HOME/platforms/asap7``). It runs in ``tclsh`` alone
+(``make tech``) and writes ``build/tech``, which every OpenROAD stage sources
+through ``flow/setup.tcl``. Synthesis reads the kit through ORFS with the same
+threshold flavours and corner, and takes only its exclusion list from the
+set-up. The set-up only removes or tightens what the kit offers, and it stops
+with an error when a file, a layer or a cell that it expects is missing.
 
-* Synthesis exclusions are the kit's own list, plus every scan and clock-gate
-  cell, DFFHQx4 (so that flops map to DFFHQNx1, which has a scan twin) and
-  DFFASRHQNx1 (no scan flop has an asynchronous reset).
-* The clock tree uses BUFx4 to BUFx16f in LVT, with BUFx16f at the root.
-  Hold repair uses BUFx2 to BUFx4. Fill is the DECAP cells and the two
-  fillers.
-* Signals route on M2 to M7, clocks on M4 to M7. M8 and M9 are left to the
-  supply mesh.
-* The M7 reservation is 16 tracks of every 48 from the die's west edge.
-* The RC table starts from the platform's correlation table, with M8 and M9
-  given the extraction rules' resistance so that grid analysis can run.
-  ``flow/rc_table.tcl`` then overrides M2 to M7 and the placement estimate
-  with values fitted to OpenRCX on a routed block of this design (see RC
-  table below).
+================  ==================================================  ========================================
+output            read from the kit                                   content
+================  ==================================================  ========================================
+``files.tcl``     ``lef/asap7_tech_1x_201209.lef``,                   views, and Liberty for the slow (SS),
+                  ``lef/asap7sc7p5t_28_{L,SL}_1x_220121a.lef``,       fast (FF) and typical (TT) corners, with
+                  the two SRAM LEFs and ``.lib`` files, and           LVT ahead of SLVT
+                  ``lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}``
+                  ``_{LVT,SLVT}_{SS,FF,TT}_nldm_*``
+``cells.tcl``     the cell LEFs and the slow-corner Liberty           cell lists, and the synthesis exclusions
+                                                                      again as ``dont_use.txt``
+``layers.tcl``    layer names from the technology LEF                 signal, clock, supply and pin layers
+``m7_bands.tcl``  the technology LEF, ``openRoad/make_tracks.tcl``    M7 pitch, width, first track and bands
+``tracks.tcl``    ``openRoad/make_tracks.tcl``                        the kit's track grid, unchanged
+``rc.tcl``        ``setRC.tcl``                                       layer and via R and C
+================  ==================================================  ========================================
+
+The script checks that every cell of the two cell LEFs, apart from the tap,
+filler and decap cells, has a slow-corner Liberty view, that M1 to M9 are
+routing layers, that M7 is vertical, and that the kit's M7 track pitch equals
+the layer's LEF pitch.
+
+``rc.tcl`` is the kit's ``setRC.tcl`` with two additions. M8 and M9 get a
+resistance of 8.4 and 8.9 ohm/um, typed in from the kit's OpenRCX rules
+(``rcx_patterns.rules``), because ``setRC.tcl`` has none for them and grid
+analysis needs one. The project's fitted table, ``flow/rc_table.tcl``, then
+overrides M2 to M7 and the signal and clock estimates (see RC table below).
+
+Cell lists
+~~~~~~~~~~
+
+The block uses the LVT and SLVT flavours, with LVT listed first so that flops
+and clock buffers map to LVT. SLVT is held to 35% of the cells, and the RVT
+flavour is not read.
+
+Synthesis exclusions are the kit's four patterns and five of the project's,
+matched against the slow-corner Liberty. The Makefile hands the list to ORFS
+in place of the kit's own, and every OpenROAD stage applies it with
+``set_dont_use``. A cell is counted under the first pattern that it matches.
+
+.. include:: tech/synthesis_exclusions.rst
+
+The kit bars the fractional drives to ease pin access and congestion, and
+leaves the scan flops and clock gates to later steps. The placement stage
+swaps in the scan flops, and the clock gates come only from the
+``lsd_clock_gate`` wrapper, which instantiates ICGx1 by name. The project
+adds these:
+
+* DFFHQx4 and DFFLQx4 are the kit's only flops with a true Q output. They
+  are barred so that every flop maps to a DFFHQN cell, which has a scan twin.
+* DFFASRHQNx1 is barred because no scan flop has an asynchronous reset. The
+  RTL must therefore bring every reset to its flops synchronously.
+* The latches DHL and DLL are barred because a latch cannot join a scan
+  chain. Note that ORFS still maps an inferred latch to DHLx1 or DLLx1
+  through the kit's latch map, so such a latch is caught only at placement,
+  where the scan swap stops on every sequential cell other than a DFFHQN
+  flop outside the synchronizers. Falling-edge DFFLQN flops stop there too.
+
+The physical lists hold LVT cells only.
+
+.. include:: tech/cell_lists.rst
+
+The kit names no clock-tree list. The tree builder may use only the four LVT
+buffers above, so the tree stays out of the SLVT share, and the ECO's
+threshold swap leaves clock cells as they are. BUFx16f is the buffer beside
+the ``clk`` port that takes the whole clock net, and the buffer beside each
+SRAM's clock pin, which loads 25 fF (:doc:`clocking`).
+
+The kit's hold buffer is BUFx2. In this flow the resizer's hold repair picks
+its buffers from every cell that is not excluded, and only the ECO stage
+takes the first cell of the hold list, BUFx2, for the delay buffers that it
+adds itself. BUFx3 and BUFx4 are listed, and no stage uses them.
+
+Fill is the kit's seven cells. The final stage takes each in every flavour
+that the block uses, because the placer fills a gap only with cells of its
+neighbours' implant. FILLERxp5 is the only one-site filler, so it stays in
+the fill list although synthesis bars the fractional cells. Taps are placed
+every 25 um and at both ends of every row, and each tie load gets its own
+tie cell.
+
+Layer stack
+~~~~~~~~~~~
+
+Widths and directions come from the kit's technology LEF, tracks from its
+``make_tracks.tcl``, and the use of each layer from ``layers.tcl`` and the
+grid in ``flow/pdn.tcl``. A vertical layer's tracks are spaced in x and a
+horizontal layer's in y. M2 has seven tracks in each 0.270 um cell row,
+0.036 um apart and 0.045 um across the rails.
+
+.. include:: tech/layers.rst
+
+Signals route on M2 to M7 and clocks on M4 to M7, which are the kit's own
+limits. M1 carries the cells' pins and the rails, and the router reaches it
+only for pin access. Block pins are placed on M4 and M5 tracks. M8 and M9
+carry the supply mesh and nothing else, and the route stage stops when a
+signal shape reaches them. On M3, M4 and M7 the grid has only the landings
+of its stacked vias, and on M7 these lie outside the reserved bands.
+
+M7 reservation
+~~~~~~~~~~~~~~
+
+One third of the M7 tracks belongs to the SoC's image buses, which cross the
+block. Tracks are counted from the die's west edge (x = 0), and tracks 16 to
+31 of every 48 are reserved, so every band has 16 free tracks on each side.
+The floorplan stage writes each band as an M7 obstruction over the full
+height of the die and the full width of its 16 wires, so that a block wire
+on the next track keeps exactly the minimum spacing to the bus beside it.
+
+.. include:: tech/m7_bands.rst
+
+The floorplan stage makes the die's width a whole number of band periods, so
+the reserved share is exactly one third on any block. This block's die,
+242.688 x 152.280 um, is 79 periods wide. It holds 3,792 M7 tracks, and its
+79 bands take 1,264 of them. The last band ends at x = 241.632 um, with its
+16 free tracks between it and the east edge. The power grid keeps every M7
+shape out of the bands, and the route stage stops when a signal shape lies
+in one.
+
+Using the flow
+--------------
+
+Each stage in the table at the top of this page is a make target of the same
+name, and a target first builds every earlier stage whose inputs changed.
+``make views`` writes the hand-off views, and ``make signoff`` builds every
+stage and the views and then runs sign-off. ``make check-floorplan`` holds
+the floorplan and placed databases to the floorplan and scan rules, and
+``make ci-flow`` is the flow part of CI. ``make tech-tables`` rewrites the
+tables of the technology set-up in ``doc/tech``. ``NUM_CORES`` sets the
+threads of every OpenROAD session (4 unless given).
+
+A block that takes the flow sets these entries. The stage scripts name the
+top module and its constraint files directly, so those names change as well.
+
+===================  =================================================  ====================================
+setting              where                                              this block
+===================  =================================================  ====================================
+top and sources      ``top`` and ``files`` in ``design.json``, package  ``dorab_lsd``, 24 files
+                     first
+clocks               ``clocks`` in ``design.json``,                     ``clk`` 1.176 ns, ``ring_clk`` 10 ns
+                     ``ABC_CLOCK_PERIOD_IN_PS`` in ``flow/config.mk``
+constraints          ``constraints/TOP.func.sdc`` for synthesis and     ``dorab_lsd.func.sdc``,
+                     every stage, ``TOP.shift.sdc`` for the views and   ``dorab_lsd.shift.sdc``
+                     sign-off, ``flow.sdc`` in ``design.json``,
+                     ``SDC_FILE`` in ``flow/config.mk``
+macros               ``macros`` in ``design.json`` and in               ``fakeram_256x128``,
+                     ``scripts/tech_setup.tcl``, ``ADDITIONAL_LEFS``    ``fakeram7_256x32``
+                     and ``ADDITIONAL_LIBS`` in ``flow/config.mk``
+corner and flavours  ``CORNER`` and ``ASAP7_USE_VT`` in                 ``WC``, ``LVT SLVT``
+                     ``flow/config.mk``, ``vts`` in
+                     ``scripts/tech_setup.tcl``
+outline              ``utilization``, ``aspect`` and ``margin`` in      54.0%, 1.6, 1.08 um
+                     ``flow/floorplan.tcl``
+macro placement      ``macro_role_pattern`` in ``flow/names.tcl``,      nine SRAMs in one row,
+                     ``macro_order`` and ``channel`` in                 15 um channels
+                     ``flow/floorplan.tcl``
+pins                 ``west_ports``, ``east_ports`` and                 stream and ring west,
+                     ``south_ports`` in ``flow/floorplan.tcl``          segments east, scan south
+scan                 the chain split in ``flow/place.tcl``,             eight ``clk`` chains and
+                     ``sync_flop_pattern`` in ``flow/names.tcl``        one ``ring_clk`` chain
+===================  =================================================  ====================================
 
 Timing repair and margins
 -------------------------
@@ -51,56 +201,59 @@ Each stage that changes the netlist repairs setup to a margin above zero,
 because the next stage's parasitics are worse than its own. Hold is repaired
 with both the slow and the fast corner loaded.
 
-==========  =========================  ==============  =============
-stage       parasitics                 setup margin    hold margin
-==========  =========================  ==============  =============
-place       placement estimate         20 ps           not repaired
-cts         placement estimate         20 ps           5 ps
-groute      global route               10 ps           8 ps
-eco         OpenRCX extraction         0 ps (swap)     5 ps
-==========  =========================  ==============  =============
+==========  =========================  =======================  =============
+stage       parasitics                 setup margin             hold margin
+==========  =========================  =======================  =============
+place       placement estimate         20 ps                    not repaired
+cts         placement estimate         20 ps                    5 ps
+groute      global route               10 ps, chain-table       8 ps
+                                       derate 1.18
+eco         OpenRCX extraction         0 ps (swap)              5 ps
+==========  =========================  =======================  =============
 
 The clock tree stage estimates clock wires with the table's M5 and M6
 values rather than the platform's single clock value, because the tree is
 routed on the middle layers.
 
+Slews are repaired to 200 ps at global route, 20% inside the constraints'
+250 ps, because extraction gives the long nets of the chain table more
+capacitance than the estimate. On route-07's tree 1,139 pins were over the
+limit after extraction without the margin and 214 with it (route-08).
+
+Chain-table margin. During setup repair at global route, and only there,
+the cells of the worst path to every chain-table register see a late data
+derate of 1.18 instead of the constraints' 1.05. Their loop nets have the
+estimated length after routing but 20 to 36% more capacitance, because the
+table's broadcast wires run side by side and couple more than the layer's
+average, and the gated launch clock gains 20 to 30 ps (margin-01). The
+derate is the smallest tried at which no endpoint of route-08's block that
+met the margin at global route failed after extraction (1.155 left 75). It
+is set back to the constraints' value before hold repair and before any
+report.
+
 Stage margins
 -------------
 
-``scripts/stage_margins.tcl`` times every endpoint of the routed block three
-ways and reports how much slack each loses from placement and from global
-route to sign-off. A stage's margin is covered when no endpoint loses more
-than it. On the block of route-04 the losses were:
+``scripts/stage_margins.tcl`` times every endpoint at three stages, each on
+its own database in a session of its own, and compares it by name with the
+routed and extracted block before the ECO (``6_route.odb`` with its SPEF).
+The ECO's result is not used, because every endpoint passes there. At
+global route an endpoint meets the margin when its slack with the
+chain-table derate is at least 10 ps. The target is that no such endpoint
+fails setup after extraction. Placement (ideal clocks) and the clock tree
+stage are reported only.
 
-==============  ========  ========  ========  ========
-from            median    99%       99.9%     worst
-==============  ========  ========  ========  ========
-placement       10.1 ps   166.2 ps  209.8 ps  464.3 ps
-global route    -2.1 ps   93.6 ps   110.5 ps  134.2 ps
-==============  ========  ========  ========  ========
+=====================  ========  ========  ========  ========  ===================
+margin-01, route-08    median    99%       99.9%     worst     meet, then fail
+=====================  ========  ========  ========  ========  ===================
+placement, 20 ps       23.2 ps   188.0 ps  230.1 ps  4,020 ps  241
+clock tree, 20 ps      1.4 ps    93.2 ps   113.5 ps  148.8 ps  244
+global route, 10 ps    -0.7 ps   102.2 ps  115.5 ps  131.6 ps  75 (derate 1.155)
+=====================  ========  ========  ========  ========  ===================
 
-On the rebuilt block (signoff-02, compared with the routed database of
-route-05) global route loses up to 131.8 ps (99.9% 109.3 ps, median
--0.8 ps) and placement up to 439.5 ps, so neither margin is covered yet.
-There the loss comes from the clock gates' subtrees in the chain table,
-which arrive later after extraction than the tree stage estimated
-(:doc:`clocking`).
-
-The global route's margin of 10 ps is therefore not covered. The endpoints
-that lose most sit behind the chain table's broadcast nets, which run side
-by side over the whole table and carry far more coupling capacitance than
-the table's average value per micron gives them. The placement figures
-compare ideal clocks with the built tree, so they also hold the clock skew.
-
-Chain-table margin. During setup repair at global route, and only there,
-the cells on paths into chain-table registers that are within 150 ps of
-failing see a late data derate of 1.155 instead of the constraints' 1.05.
-Extraction added 20 to 36% capacitance to these nets on route-05, about
-100 ps on the loop; the derate has the repair leave that margin on them
-alone (route-07: +51.6 ps after repair against +10.3 ps without it, for
-25 um2 of cell area). It is set back to the constraints' value before hold
-repair and before any report. Until the margins are covered, the ECO stage
-repairs what extraction shows.
+The placement's worst loss is the scan input of a ``ring_clk`` register with
+more than 5 ns of slack at both stages. Whether the 1.18 derate brings the
+count to 0 on a whole run is in the run records (signoff-05).
 
 RC table
 --------
@@ -108,70 +261,80 @@ RC table
 ``scripts/rc_correlation.tcl`` fits each layer's resistance and capacitance
 per micron to OpenRCX over every routed net, by least squares on the routed
 length per layer and the via count per cut layer, and compares the table
-with the fit. On the block of route-04 (55,578 nets, 540,668 um) the
-platform's table is off by more than 10% on four layers:
+with the fit. Layers with less than 1% of the wire are not judged and keep
+the platform's values, and so do M1, M8 and M9, which carry no signal wire.
+The placement estimate has one value for signal and one for clock wires,
+and each is held to the fitted layers weighted by the length that those
+nets have on them. The target is 10% on every judged layer and on both
+estimates.
 
-=======  ==========  ========  =======  ==========  ========  =======
-layer    table R     RCX R     error    table C     RCX C     error
-=======  ==========  ========  =======  ==========  ========  =======
-M2       46.23       29.76     +55.4%   0.1845      0.1592    +15.9%
-M3       36.33       31.30     +16.0%   0.1540      0.1318    +16.8%
-M4       20.31       18.05     +12.5%   0.1894      0.1816    +4.3%
-M5       19.30       18.99     +1.6%    0.1716      0.1563    +9.8%
-M6       11.86       11.87     -0.1%    0.1761      0.1703    +3.4%
-M7       12.53       12.51     +0.2%    0.1470      0.1724    -14.7%
-=======  ==========  ========  =======  ==========  ========  =======
+``RC_TABLE=FILE RC_RUN=NAME`` writes the fit as a table. The committed
+``flow/rc_table.tcl`` is generated that way from the routed block of
+signoff-04 (commit 2e54894, before its ECO) and says so in its header. The
+previous table, fitted on route-04, held M2 to M6 within 7% on that block
+and M7's capacitance 16.9% high (0.1724 against 0.1475 fF/um).
+
+============  ========  ==========  ==========  ==========  ==========
+signoff-04    share     table R     fitted R    table C     fitted C
+============  ========  ==========  ==========  ==========  ==========
+M2            16.3%     29.77       29.77       0.1586      0.1586
+M3            24.9%     31.31       31.31       0.1354      0.1354
+M4            25.6%     18.04       18.04       0.1802      0.1802
+M5            9.1%      19.00       19.00       0.1461      0.1461
+M6            17.0%     11.87       11.87       0.1706      0.1706
+M7            7.1%      12.51       12.51       0.1475      0.1475
+signal        89.7%     22.57       22.57       0.1581      0.1581
+clock         10.3%     16.10       16.10       0.1615      0.1615
+============  ========  ==========  ==========  ==========  ==========
 
 Resistance is in ohm/um and capacitance in fF/um, with coupling capacitance
-counted to ground. The fit's residual is 0.1% of the extracted resistance
-and 12.4% of the capacitance (rms over the nets), so the layers' mean values
-are well defined, while single nets scatter about them. ``RC_TABLE=FILE``
-writes the fitted values as a table in the flow's units. The table fitted
-on route-04 is committed as ``flow/rc_table.tcl`` and is read by every stage
-from placement on. The check is run again on each new routed block, against
-the table as loaded. On signoff-02 the fitted table holds M2 to M6 within
-8.6% and the signal and clock estimates within 4.3%, while M7's capacitance
-is 29.6% above the extracted value, so the M7 row is still open.
+counted to ground. The fit's residual is 0.2% of the extracted resistance
+and 13.4% of the capacitance (rms over the nets), so the layers' mean values
+are well defined, while single nets scatter about them. The check on the
+release run's own block is in its record.
 
 ECO stage
 ---------
 
-The ECO stage reads the routed block with its extracted parasitics at SS
-and FF and works in this order:
+The ECO stage runs twice. Pass 1 reads the routed block with its extracted
+parasitics at SS and FF and writes ``6_eco1``. Pass 2 does the same on pass
+1's result and writes ``6_eco``. A pass works in this order:
 
 1. Setup, by threshold voltage. The kit's LVT and SLVT cells have the same
    outline and pin shapes and differ only in their threshold-voltage
    layers, so a swap changes neither placement nor wires, and the extracted
-   parasitics stay exact. Each pass takes the worst path to every endpoint
+   parasitics stay exact. Each round takes the worst path to every endpoint
    that fails setup and swaps the LVT cells of its data path (scan
    flip-flops included, clock-tree cells and clock gates not) to SLVT, while
    the SLVT share stays under 30% of the cells (the specification allows
    35%). A swapped cell that lies on a path failing hold beyond the hold
-   slack before the ECO goes back to LVT and is not swapped again. The
-   swapped database is written as ``6_eco_swap.odb``.
-2. Hold, by the resizer with new cells; endpoints that it leaves get a
+   slack before the ECO goes back to LVT and is not swapped again.
+2. Slew and capacitance, inside the incremental global route. The driver
+   of every net with a pin over 225 ps, or over its capacitance limit,
+   takes the next larger cell of its function and threshold voltage, for
+   up to four rounds. A driver still over 250 ps that has no larger size
+   gets a BUFx4f beside it that takes the whole net, and a net whose far
+   loads alone are over the limit gets one halfway to them.
+3. Hold, by the resizer with new cells; endpoints that it leaves get a
    delay buffer of their own.
 
 Unchanged cells (same outline and place; a threshold-voltage swap counts as
 unchanged) are locked during placement, so that only new and resized cells
-move, and the wires of every net whose pins changed or moved are removed
-and routed again. Nets that the hold repair makes are timed with a
-wire-load estimate until they are routed, so the stage extracts the block
-again at its end, and when setup is then more than 1 ps worse than after
-the swap, the swapped database with the routed block's SPEF is taken as the
-ECO's result and the report says so; the same holds when the router does
-not finish without violations within 30 passes. When nothing needs new
-cells the swapped database is the result. Slew is not repaired in the ECO:
-drivers sized up by script before the incremental global route left the
-detailed router with 4,062 violations after 64 passes (eco-02).
+move. The incremental global route uses the global-route stage's layer
+adjustments and resistance-aware layer assignment; without them the nets of
+the sized drivers were rerouted on M2 and M3 and their loads reached 457 ps
+(signoff-04). The block is then extracted again. A pass keeps its
+swapped database, with its input's SPEF, when the router does not finish
+without violations within 30 passes, and pass 2 also does so when setup
+after the reroute fails and is more than 1 ps worse than after its swap.
+Pass 1 keeps a clean reroute that lost setup, because pass 2 swaps on its
+extraction, which is exact.
 
-The earlier ECO repaired setup with the resizer's buffering on the wire-load
-estimate, and setup fell from -97.6 to -181.7 ps once routed (signoff-02).
+Setup was first repaired with the resizer's buffering on the wire-load
+estimate, and it fell from -97.6 to -181.7 ps once routed (signoff-02).
 Repair by the resizer's sizing alone stopped inside the incremental global
-route with RSZ-0074, and before it with signal 11 in the global router's
-callback (runs/route-05-loss.rst). On route-06's block the swap alone took
-setup from -99.0 to -33.5 ps, and on route-07's from -76.7 to -7.9 ps
-(eco-02).
+route with RSZ-0074 (route-05-loss). Slew sizing before the incremental
+route began left the detailed router with 4,062 violations (eco-02).
 
 The router can stop with DRT-1231 (a pin without an access point) on a cell
 beside the edits whose nets were left routed. The stage then removes the

@@ -258,3 +258,33 @@ is taken with ideal clocks and placement-estimated wires.
      - DRC, LVS and routing pass
      - 56,426
      - 58%
+   * - :doc:`eco-03`
+     - frozen RTL, route-08's routed block (scratch)
+     - ECO pass 1 with slew sizing, rerouted; pass 2 up to its reroute
+     - -11.9 after pass 1, +5.6 before pass 2's reroute
+     - not recorded
+     - +3.1 (FF)
+     - 0
+     - 0 router violations
+     - 56,956
+     - 58%
+   * - :doc:`margin-01`
+     - frozen RTL, signoff-03 and route-08 (timing only)
+     - stage margins on each stage's own database; chain-table derate sweep
+     - 75 endpoints meet the global-route margin and fail at 1.155, 0 at 1.18
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 58%
+   * - :doc:`signoff-04`
+     - frozen RTL, commit 2e54894 (clean clone), ECO of a4d1483
+     - ECO pass 2, stopped (final and sign-off not run)
+     - -48.2 routed, -58.1 after ECO pass 1
+     - -3,515 routed
+     - +4.7 after ECO pass 1
+     - 0
+     - 0 router violations
+     - 56,962
+     - 58%
