@@ -155,3 +155,22 @@ check-floorplan: build/flow/2_floorplan.odb build/flow/4_place.odb
 
 ci-flow:
 	bash scripts/ci_flow.sh
+
+# technology tables for doc/flow.rst
+.PHONY: tech-tables
+tech-tables: $(TECH)
+	$(PYTHON_EXE) scripts/tech_tables.py build/tech doc/tech
+
+# pin tables for doc/integration.rst, from the final DEF of the run named in PIN_RUN
+PIN_RUN ?=
+
+.PHONY: pin-table
+pin-table:
+	$(PYTHON_EXE) scripts/pin_table.py --run "$(PIN_RUN)" build/flow/6_final.def doc/pins.rst
+
+# hand-off views read back against the block of the run in CHECK_FLOW_DIR
+CHECK_FLOW_DIR ?= build/flow
+
+.PHONY: check-views
+check-views:
+	CHECK_FLOW_DIR=$(CHECK_FLOW_DIR) $(OPENROAD) $(CHECK_FLOW_DIR)/check_views.log scripts/check_views.tcl

@@ -1,36 +1,157 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with its GDS, LEF, Liberty views at
-the slow, typical and fast corners, the final netlist, SPEF and the SDC of
-each mode (``make views``). This page lists what the SoC has to provide
-around it.
+Dorab-LSD is delivered to the SoC as one hard macro, ``dorab_lsd``, with a
+die of 242.688 x 152.280 um. ``make views`` writes its GDS, the LEF
+abstract, Liberty views at the slow, typical and fast corners, the final
+netlist, SPEF and the SDC of each mode. Figures on this page come from run
+signoff-03, the clean ``make signoff`` of commit 385ba8c, unless another
+run is named. That run is not signed off. It leaves 1,100 pins over the
+250 ps slew limit at SS and one pin over its capacitance limit (see the
+README).
 
-The timing models hold the functional mode only, with scan held off, and
-carry no on-chip variation of their own, so the SoC's derates apply to
-their arcs as to any cell. They are written without a driving cell on the
-clock port. The SDC files measure the mean clock arrival at the registers
-with a helper of the sign-off tool (``/opt/signoff/sdc.tcl``), so a timer
-without it reads them only once those lines are replaced by the delays that
-the helper prints.
+The Liberty views model the functional mode with ``scan_en`` held at 0. They
+carry no on-chip variation of their own, so the SoC's derates apply to their
+arcs as to any cell's. They are written without a driving cell on the clock
+ports and hold the block's clock insertion delay as minimum and maximum
+clock-tree paths.
+
+The SRAMs have timing views at TT only, which the block's SDC derates by 10%
+at SS and FF. No port arc passes through an SRAM, so the block's own Liberty
+views do not rest on those estimates, but the internal slack on SRAM paths
+does.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the south
+edge, each centred on a track of its layer. The north edge has no pins.
+Positions are pin centres, measured from the die's lower-left corner, and
+every pin reaches 0.084 um into the block from its edge. Pins are placed by
+the tool near the logic that they serve, so the bits of a bus are not in
+order along the edge. The LEF view of signoff-03 holds the same pins as
+its DEF.
+
+The tables below are written from the final DEF by ``make pin-table
+PIN_RUN=signoff-03`` (``scripts/pin_table.py``), which names the run in the
+file that it writes.
+
+.. include:: pins.rst
 
 Clocks and resets
 -----------------
 
-``clk`` runs at up to 850 MHz and ``ring_clk`` at up to 100 MHz. The two are
-asynchronous. Both clocks must run while their reset pin is low, for at least
-four cycles of that clock, because the resets are synchronized on both edges
-of the pulse. The block's outputs are unknown until the second clock edge with
-the reset pin low. Neighbours that leave reset before the block must therefore
-ignore its valid and ready outputs for those two cycles, or leave reset after
-it.
+``clk`` runs at up to 850 MHz and ``ring_clk`` at up to 100 MHz, and the two
+are asynchronous (:doc:`clocking`). In scan shift both run at 100 MHz. Port
+budgets are measured against the clock edge as it arrives at the block's
+registers, taken as the mean arrival over all registers of that clock
+(macros and clock gates left out). The registers at the ports lie close to
+that mean:
 
-At power-up ``rst_n`` must stay low until ``ring_clk`` has made four rising
-edges with ``ring_rst_n`` low, so that the ring domain is in reset before
-the main domain asks it for settings. After ``rst_n`` is released the block
-fetches its settings from the ring domain before it raises
-``s_axis_pix_tready``. If the ring domain is still in
-reset, the pixel stream waits for it.
+============  ==========  ==========  ==========  ========================================
+clock         mean at SS  mean at TT  mean at FF  port registers, farthest from the mean
+============  ==========  ==========  ==========  ========================================
+``clk``       382.2 ps    287.3 ps    234.5 ps    32.1 ps at SS (96 registers)
+``ring_clk``  236.6 ps    177.5 ps    145.2 ps    6.4 ps at SS (31 registers)
+============  ==========  ==========  ==========  ========================================
+
+Each reset pin is asynchronous at the block and is synchronized to its own
+clock on assertion and on release (:doc:`interface`, resets). Its clock must
+therefore run for at least four cycles while the pin is low. A domain's
+valid and ready outputs are unknown until the second rising edge of its
+clock with its reset pin low. A neighbour that leaves reset before the block
+must ignore them for those two cycles, or leave reset after the block.
+
+Power-up goes in this order:
+
+#. Raise the supply with ``rst_n`` and ``ring_rst_n`` low, and start both
+   clocks.
+#. Keep ``rst_n`` low until ``ring_clk`` has made four rising edges with
+   ``ring_rst_n`` low, and until ``clk`` has made four rising edges with
+   ``rst_n`` low. This puts the ring domain in reset before the main domain
+   asks it for settings.
+#. Release ``rst_n`` and ``ring_rst_n`` in either order. The first byte
+   that the ring takes after ``ring_rst_n`` is released must start a
+   packet.
+#. After its reset the main domain fetches the held settings from the ring
+   domain, waiting for the ring domain to leave reset if it has not, and
+   only then raises ``s_axis_pix_tready``. The first item on the segment
+   stream is an abort trailer.
+
+After power-up either reset can be asserted alone at any time, with the
+outcome given in :doc:`interface`.
+
+Port budgets
+------------
+
+The budgets below are those of the functional SDC, counted from the
+reference clock edge at the block's registers. An input's maximum is the
+time after that edge by which the SoC must have the input settled at the
+block pin, and its minimum of 0 means that the SoC must hold the input until
+that edge. An output's maximum is the time that the SoC may take from the
+block pin to its own capturing register, setup included, and its minimum of
+0 means that the output never changes before that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - ports
+     - clock
+     - input (ps)
+     - output (ps)
+   * - ``s_axis_pix_tdata``, ``s_axis_pix_tvalid``, ``s_axis_pix_tuser``,
+       ``s_axis_pix_tlast``
+     - ``clk``
+     - 530 max, 0 min
+     -
+   * - ``s_axis_pix_tready``
+     - ``clk``
+     -
+     - 530 max, 0 min
+   * - ``m_axis_seg_tdata``, ``m_axis_seg_tvalid``, ``m_axis_seg_tlast``
+     - ``clk``
+     -
+     - 590 max, 0 min
+   * - ``m_axis_seg_tready``
+     - ``clk``
+     - 590 max, 0 min
+     -
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_out_ready``
+     - ``ring_clk``
+     - 4,000 max, 0 min
+     -
+   * - ``ring_out_data``, ``ring_out_valid``, ``ring_in_ready``
+     - ``ring_clk``
+     -
+     - 4,000 max, 0 min
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 470.4 max, 0 min
+     - 470.4 max, 0 min
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 4,000 max, 0 min
+     - 4,000 max, 0 min
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - 1,176 max from the pin to the first synchronizer stage, no hold
+     -
+
+In the shift mode every port but the resets has 4,000 ps, 40% of the 10 ns
+period, in both directions. Inside the block the budgets were timed with
+every input driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with
+4 fF. The Liberty views give each port's setup, hold and clock-to-output
+arcs from the clock pin, so the SoC can time its side against those arcs
+directly. The SDC files find the reference register with a helper of the
+sign-off tool (``/opt/signoff/sdc.tcl``), so a timer without that helper
+reads them only once the two ``at_mean_arrival`` lines are replaced by the
+clock and reference pin that the helper returns.
+
+Every input lands on a register at the pin, except ``m_axis_seg_tready`` and
+``ring_out_ready``. These two drive the load enables of the block's output
+registers directly, and that path is timed against their budgets in the
+table. All outputs come from registers.
 
 Programming
 -----------
@@ -47,24 +168,119 @@ sequence is:
 A frame that starts while the commit is still in flight may run under the old
 set. The trailer's tag tells which.
 
-Streams
--------
+Power
+-----
 
-``m_axis_seg_tready`` and ``ring_out_ready`` drive the load enable of the
-block's output stages directly, so they must arrive within the output budget
-of the port (590 ps and 4 ns, respectively, before the clock at the block
-pins). Every other input lands on a register at the pin.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the
+straps of the block's own mesh on M8 and M9 (see the table of supply pins
+above), and M8 and M9 carry nothing else.
 
-Floorplan and power
--------------------
+Static IR drop was analysed at TT (0.7 V) with the power below and with each
+net fed ideally at all ten of its M9 straps:
 
-The pixel stream, the ring, the clocks and the resets are on the west edge,
-the segment stream on the east edge and the scan ports on the south edge. The
-supply pins are the M8 and M9 straps of the block's mesh. One third of the M7
-tracks, in bands of 16 tracks on a period of 48 tracks across the whole
-width, is left free for the SoC's image buses. The block draws no shape of
-its own in those bands, power included.
+====  ==============  ===========================  =============  =====
+rail  drop            worst at                     position (um)  limit
+====  ==============  ===========================  =============  =====
+VDD   10.1 mV, 1.44%  ``u_front_end.u_label_ram``  199.0, 130.4   2%
+VSS   9.5 mV, 1.36%   ``u_front_end.u_label_ram``  199.0, 130.0   2%
+====  ==============  ===========================  =============  =====
 
-The block's static IR drop is held to 2% of the supply on each rail, fed at
-its top straps. Drop in the SoC's grid above the block adds to it, so the
-SoC's own budget for the block's region must leave room for those 2%.
+The drop of the SoC's grid down to the block's M9 straps adds to the block's
+own. The block keeps its share within 2% of the supply on each rail, so the
+SoC's budget for the block's region must leave those 2% free, and its grid
+must feed every M9 strap. A grid that feeds fewer straps, or only M8, was
+not analysed.
+
+Power was computed at TT on the testbench's ``workload`` run (five frames at
+one pixel per clock, segment stream always ready), in the functional mode
+with ``clk`` at 1.176 ns and ``ring_clk`` at 10 ns. The activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+==============================================  =========
+part                                            power
+==============================================  =========
+clock network                                   6.3 mW
+registers                                       4.2 mW
+combinational logic                             1.7 mW
+nine SRAMs, from their Liberty views            21.8 mW
+nine SRAMs, 2 mW each by estimate               18.0 mW
+total                                           52.0 mW
+==============================================  =========
+
+The SRAM Liberty views (``fakeram_256x128`` and ``fakeram7_256x32``) exist at
+one corner only (TT, 0.7 V, 25 C), and their power tables are those of
+abstract models. Sign-off counts each SRAM at what those tables give on the
+workload (2.42 mW) plus the specification's estimate of 2 mW, 4.42 mW in
+all. The SRAM rows, the total and both IR drops rest on these models and
+are estimates. Power and IR drop at SS and FF were not computed.
+
+Reserved M7 bands
+-----------------
+
+One third of the M7 tracks is reserved for the SoC's image buses, which cross
+the block from north to south. Tracks are counted from the block's west edge.
+The block puts no shape of its own in a band, power included, and its DEF
+holds each band as an M7 obstruction over the full height of the die. The
+LEF view of signoff-03 has no M7 obstruction inside a band.
+
+=========================  ===================================================
+item                       value
+=========================  ===================================================
+M7 tracks                  3,792, track ``t`` at x = 0.016 + 0.064 ``t`` um
+period                     48 tracks, 3.072 um
+tracks in band ``k``       16, ``t`` = 48 ``k`` + 16 to 48 ``k`` + 31
+bands                      79, ``k`` = 0 to 78
+band ``k``                 x = 1.024 + 3.072 ``k`` to 2.016 + 3.072 ``k`` um,
+                           0.992 um wide, y = 0 to 152.280 um
+first band                 tracks 16 to 31, x = 1.024 to 2.016 um
+last band                  tracks 3,760 to 3,775, x = 240.640 to 241.632 um
+reserved                   1,264 of 3,792 tracks
+free                       16 tracks west of the first band, 32 between bands
+                           and 16 east of the last
+=========================  ===================================================
+
+A band spans the full width of its 16 wires at the minimum M7 width of
+0.032 um, and the block may route on the free track next to it. The SoC's
+bus wires must therefore be minimum-width wires on the band's tracks. The
+block must be placed so that its M7 track grid coincides with the SoC's.
+
+Scan
+----
+
+The block has full scan. Every flip-flop outside the five two-flop
+synchronizers is an SDFHx1 on one of nine chains, 11,136 in all, and every
+clock gate passes the clock while ``scan_en`` is 1. The scan ports are on
+the south edge, and chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. The chains of the final netlist of
+signoff-03, as traced by ``scripts/scan_shift_sim.py``:
+
+=====  ============  ======  ========
+chain  clock         flops   polarity
+=====  ============  ======  ========
+0      ``clk``       1,368   true
+1      ``clk``       1,368   true
+2      ``clk``       1,368   true
+3      ``clk``       1,369   inverted
+4      ``clk``       1,368   true
+5      ``clk``       1,368   true
+6      ``clk``       1,368   true
+7      ``clk``       1,369   inverted
+8      ``ring_clk``  190     true
+=====  ============  ======  ========
+
+Each flop shifts through its inverting QN output, and the polarity column
+gives the resulting sense of ``scan_out`` against ``scan_in``. The order of
+the flops along each chain follows the clock tree and is recorded only in
+the final netlist.
+
+To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz. The shift
+mode is timed with both clocks at 10 ns, and it meets setup and hold at SS,
+TT and FF on signoff-03. The shift simulation of signoff-03 passes through
+all nine chains with both reset pins held high. In functional use
+``scan_en`` must be held at 0.
+
+A change of ``scan_en`` is not timed in either mode, because each mode holds
+it constant. Its buffer tree reaches every scan flop and clock gate, and its
+settling time has not been measured, so the tester must leave time for it
+before the next clock edge. ATPG has not been run, and no scan DEF or test
+protocol is delivered (:doc:`verification`).
