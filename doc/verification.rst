@@ -434,5 +434,7 @@ the 256-pixel frames of the workload.
 The model is checked against the specification by hand-worked cases, not
 against software or published results of the reference paper.
 
-Power and static IR drop are computed with 2 mW for each SRAM, because the
-SRAM models carry no power, so their figures are estimates.
+Power and static IR drop count each SRAM at what its Liberty power tables
+give on the workload (2.42 mW at TT) plus a 2 mW estimate. The SRAM views
+are abstract models at TT only, so those figures are estimates
+(:doc:`integration`, power).

@@ -46,17 +46,19 @@ if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
 
     # model constraints
-    # The model counts the clock port's driving cell into every arc, so it is
-    # written from a copy of the functional constraints without one.
+    # The model counts the clock port's driving cell into every arc, and the
+    # port loads a second time into its output tables and pin capacitances
+    # (views-01: clock-to-output 13.1 ps slow at SS, inputs 4 fF heavy), so
+    # it is written from a copy of the functional constraints without them.
     set kept {}
     foreach line [split [read_text constraints/dorab_lsd.func.sdc] "\n"] {
-        if {![regexp {^\s*set_driving_cell\s} $line]} {
+        if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
             lappend kept $line
         }
     }
     set model_sdc [join $kept "\n"]
-    if {[string first set_driving_cell $model_sdc] >= 0} {
-        error "set_driving_cell is left in the model constraints"
+    if {[regexp {set_driving_cell|set_load} $model_sdc]} {
+        error "set_driving_cell or set_load is left in the model constraints"
     }
     set channel [open $flow_dir/views_$corner.sdc w]
     puts -nonewline $channel $model_sdc

@@ -288,3 +288,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 0 router violations
      - 56,962
      - 58%
+   * - :doc:`views-01`
+     - frozen RTL, commit 385ba8c (signoff-03's views)
+     - hand-off views read back against the block; clock-to-output +13.1 ps at SS, input pins +4 fF
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 56,426
+     - 58%
