@@ -393,13 +393,6 @@ proc size_for_limits {report} {
 set physical [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0
     || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
 if {$physical} {
-    # The incremental route takes the global-route stage's layer
-    # adjustments and resistance-aware assignment. Without them signoff-04's
-    # first pass moved the rerouted nets of the sized drivers onto M2 and M3
-    # (a BUFx4's net went from 35.6 to 48.1 fF and its loads to 457 ps).
-    set_global_routing_layer_adjustment M2 0.50
-    set_global_routing_layer_adjustment M3 0.40
-    set_global_routing_layer_adjustment M4-M7 0.20
     global_route -start_incremental
     set sized [size_for_limits $report]
     puts $report [state "after sizing $sized drivers"]
@@ -439,6 +432,13 @@ if {$physical} {
     check_placement -verbose
 
     # wires of touched nets
+    # Nets whose pins changed keep their wires, and the detailed router
+    # repairs them in place. Removing the wires of every net on a changed
+    # cell had them routed again from the incremental global route, which
+    # put them on M2 and M3 (signoff-04, 384 nets: loads at 457 ps) or,
+    # with the global-route stage's layer adjustments, left the router
+    # stuck at 3,017 violations (signoff-05, 533 nets). The count is
+    # reported only.
     set rerouted 0
     foreach net [$block getNets] {
         set name [$net getName]
@@ -453,13 +453,12 @@ if {$physical} {
                 }
             }
         }
-        if {$touched && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {$touched} {
             incr rerouted
         }
     }
-    puts "wires removed from $rerouted nets"
-    global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/${tag}_congestion.rpt
+    puts "nets on new, resized or moved cells: $rerouted"
+    global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
     write_db $flow_dir/${tag}_placed.odb
 
     # detailed route
@@ -504,7 +503,7 @@ if {$physical} {
                 }
             }
         }
-        global_route -end_incremental -resistance_aware
+        global_route -end_incremental
         puts "detailed route attempt $attempt stopped with DRT-1231, wires removed on [dict size $cells] cells"
     }
     set violations [detailed_route_num_drvs]
@@ -541,7 +540,7 @@ if {$physical} {
                 incr changed
             }
         }
-        puts $report "cells swapped to SLVT [dict size $swapped], sized up for slew or capacitance $sized, added (hold and slew buffers) $new_cells, moved or resized $changed, nets rerouted $rerouted"
+        puts $report "cells swapped to SLVT [dict size $swapped], sized up for slew or capacitance $sized, added (hold and slew buffers) $new_cells, moved or resized $changed, nets on changed cells $rerouted"
         puts $report [state after]
         set setup_after [slack slow max]
         if {$eco_pass == 2 && $setup_after < 0.0 && $setup_after < $setup_swap - 1.0} {
