@@ -320,14 +320,15 @@ parasitics at SS and FF and writes ``6_eco1``. Pass 2 does the same on pass
 
 Unchanged cells (same outline and place; a threshold-voltage swap counts as
 unchanged) are locked during placement, so that only new and resized cells
-move. The incremental global route uses the global-route stage's layer
-adjustments and resistance-aware layer assignment; without them the nets of
-the sized drivers were rerouted on M2 and M3 and their loads reached 457 ps
-(signoff-04). The block is then extracted again. A pass keeps its
-swapped database, with its input's SPEF, when the router does not finish
-without violations within 30 passes, and pass 2 also does so when setup
-after the reroute fails and is more than 1 ps worse than after its swap.
-Pass 1 keeps a clean reroute that lost setup, because pass 2 swaps on its
+move. Nets on changed cells keep their wires, and the detailed router
+repairs them in place. When their wires were removed, the incremental global
+route sent them down to M2 and M3 and their loads reached 457 ps
+(signoff-04), and with the global-route stage's layer adjustments the router
+stopped at 3,017 violations (signoff-05, first ECO). The block is then
+extracted again. A pass keeps its swapped database, with its input's SPEF,
+when the router does not finish without violations within 30 passes, and
+pass 2 also does so when setup after the reroute fails and is more than
+1 ps worse than after its swap. Pass 1 keeps a clean reroute that lost setup, because pass 2 swaps on its
 extraction, which is exact.
 
 Setup was first repaired with the resizer's buffering on the wire-load

@@ -52,7 +52,9 @@ Their loads reached 457 ps. The sized cells themselves moved by less than
 (its count was 0), so the problem did not show there; why the count
 differs was not examined. Commit cef5b8a gives the ECO's incremental
 route the same layer adjustments and ``-resistance_aware`` as the global
-route stage.
+route stage. That left signoff-05's first ECO at 3,017 router violations,
+and commit d657ebb went back to the plain incremental route and keeps the
+wires of the nets on changed cells instead.
 
 Pass 2 swapped 17 cells in eight rounds and reached -40.5 ps, where the
 worst five endpoints had no LVT cell left. The run was stopped during its
