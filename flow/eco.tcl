@@ -390,12 +390,20 @@ proc size_for_limits {report} {
     return [expr {[dict size $sized] + $buffered}]
 }
 
-set physical [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0
-    || [sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+# Pass 1 repairs hold alone and pass 2 slew and capacitance (and any hold
+# left), so that each reroute has fewer edits. With both in one pass,
+# signoff-05's reroute of 181 sized drivers and 213 hold buffers stopped at
+# about 3,000 violations twice, and a pass whose reroute fails keeps only
+# its swap.
+set electrical [expr {$eco_pass == 2 && ([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count])}]
+set physical [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0 || $electrical}]
 if {$physical} {
     global_route -start_incremental
-    set sized [size_for_limits $report]
-    puts $report [state "after sizing $sized drivers"]
+    set sized 0
+    if {$electrical} {
+        set sized [size_for_limits $report]
+        puts $report [state "after sizing $sized drivers"]
+    }
     repair_timing -hold -hold_margin 5
     set hold_buffer [lindex $hold_buffers 0]
     set added 0
