@@ -297,8 +297,11 @@ ECO stage
 ---------
 
 The ECO stage runs twice. Pass 1 reads the routed block with its extracted
-parasitics at SS and FF and writes ``6_eco1``. Pass 2 does the same on pass
-1's result and writes ``6_eco``. A pass works in this order:
+parasitics at SS and FF, repairs setup and hold and writes ``6_eco1``. Pass
+2 does the same on pass 1's result, and repairs slew and capacitance as
+well, and writes ``6_eco``. With both repairs in one pass the reroute of
+signoff-05 (181 sized drivers, 213 hold buffers) stopped at about 3,000
+violations twice. A pass works in this order:
 
 1. Setup, by threshold voltage. The kit's LVT and SLVT cells have the same
    outline and pin shapes and differ only in their threshold-voltage
@@ -309,9 +312,9 @@ parasitics at SS and FF and writes ``6_eco1``. Pass 2 does the same on pass
    the SLVT share stays under 30% of the cells (the specification allows
    35%). A swapped cell that lies on a path failing hold beyond the hold
    slack before the ECO goes back to LVT and is not swapped again.
-2. Slew and capacitance, inside the incremental global route. The driver
-   of every net with a pin over 225 ps, or over its capacitance limit,
-   takes the next larger cell of its function and threshold voltage, for
+2. Slew and capacitance (pass 2 only), inside the incremental global
+   route. The driver of every net with a pin over 225 ps, or over its
+   capacitance limit, takes the next larger cell of its function and threshold voltage, for
    up to four rounds. A driver still over 250 ps that has no larger size
    gets a BUFx4f beside it that takes the whole net, and a net whose far
    loads alone are over the limit gets one halfway to them.
