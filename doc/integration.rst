@@ -143,7 +143,10 @@ period, in both directions. Inside the block the budgets were timed with
 every input driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with
 4 fF. The Liberty views give each port's setup, hold and clock-to-output
 arcs from the clock pin, so the SoC can time its side against those arcs
-directly. The SDC files find the reference register with a helper of the
+directly. The views of signoff-03 count the 4 fF port load twice, so their
+clock-to-output arcs are up to 13.1 ps slow at SS and their input pins
+4 fF heavy (views-01). The flow now writes the models without it, and
+views from that flow have not been produced yet. The SDC files find the reference register with a helper of the
 sign-off tool (``/opt/signoff/sdc.tcl``), so a timer without that helper
 reads them only once the two ``at_mean_arrival`` lines are replaced by the
 clock and reference pin that the helper returns.

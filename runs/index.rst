@@ -298,3 +298,13 @@ is taken with ideal clocks and placement-estimated wires.
      - not run
      - 56,426
      - 58%
+   * - :doc:`signoff-05`
+     - frozen RTL, commit 6f15f41 (clean clone), ECO of cef5b8a to 57df143
+     - ECO reroute (three attempts, none clean); final and sign-off not run
+     - +65.9 at global route, -57.0 routed, +0.9 after the swap
+     - -4,988 routed
+     - -20.8 (SS) after the swap
+     - 0
+     - 3,017 to 3,673 router violations in the ECO
+     - 56,766
+     - 58%

@@ -15,7 +15,7 @@ single-port SRAMs, about 48,000 cells, closed at the slow corner (0.63 V,
 The picture shows the cells of the routed block of run signoff-03 (SRAMs
 grey, chain-table cells red, other cells blue, M7 bands orange).
 
-**Status: not signed off.** The frozen RTL was rebuilt from a clean checkout by one uninterrupted `make signoff` (signoff-03, commit 385ba8c): routed with no router violation, filled, streamed to GDS, with the hand-off views, the whole sign-off run and the project's own scripts. Setup and hold are met in both modes at SS, TT and FF (setup +0.9 ps at SS, hold +3.3 ps at FF) after the ECO stage, which swaps LVT cells of failing paths to their SLVT twins on the extracted block. 26 groups of checks pass. Open: 1,100 pins over the 250 ps slew limit at SS and one pin 0.17 fF over its capacitance limit (electrical), the RC table's M7 capacitance (+20.8%), the stage-margin script (it stopped on signoff-03's segments) and the run record. The open items stand in `signoff/pending`.
+**Status: not signed off.** The last complete run is still signoff-03, one uninterrupted `make signoff` from a clean checkout of commit 385ba8c: routed with no router violation, filled, streamed to GDS, with the hand-off views, the whole sign-off run and the project's own scripts. Setup and hold are met in both modes at SS, TT and FF there (setup +0.9 ps at SS, hold +3.3 ps at FF), 26 groups of checks pass, and 1,100 pins over the 250 ps slew limit and one pin over its capacitance limit stay open. The flow has changed since: a 20% slew margin at global route, an RC table refitted on signoff-04 (every layer within 4.0% of OpenRCX on signoff-05's routed block), a chain-table derate of 1.18 at global route (8 endpoints left that meet the global route's margin and fail after extraction, from 75), stage margins timed on each stage's own database, an ECO in two passes with driver sizing for slew, and timing models without the doubled port load. No complete run of this flow has finished: signoff-05's ECO reroute stopped at about 3,000 router violations in two attempts, and a third with hold alone stood at 3,673 when this was written, so the changes are recorded by stage in `runs/` and the open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
@@ -40,9 +40,10 @@ commit 385ba8c (see `runs/signoff-03.rst`), unless another run is named.
 | outline | rectangle, 1.6:1, 54% | die 242.688 x 152.280 um (1.594), core 239.760 x 150.120 um, 53.99% at floorplan | signoff-02 |
 | pins | pixel stream and ring west, segments east | floorplan check passes | signoff-03 |
 | layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | signoff-03 |
-| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% on VDD, 1.36% on VSS (estimate, SRAMs at 2 mW) | signoff-03 |
-| RC correlation | placement and global-route R and C within 10% of OpenRCX | M2 to M6 within 5.1%, signal and clock estimates within 3.8%; M7 C +20.8% fails | signoff-03 |
-| stage margins | written per stage, covering the move to sign-off | no figure on signoff-03 (the script stopped with GRT-0263); on signoff-02 global route lost up to 131.8 ps against its 10 ps margin, placement up to 439.5 ps against 20 ps | signoff-03, signoff-02 |
+| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% on VDD, 1.36% on VSS (estimate: each SRAM at its Liberty power plus 2 mW) | signoff-03 |
+| RC correlation | placement and global-route R and C within 10% of OpenRCX | table of signoff-03: M7 C +20.8% fails; refitted table: every layer within 4.0%, estimates within 0.3%, on the routed block (the final block's check has not run) | signoff-03, signoff-05 |
+| stage margins | no endpoint that meets the global route's margin fails after extraction | 8 endpoints do (chain-table derate 1.18); 10 on signoff-03 and 75 on route-08 with 1.155 | signoff-05, margin-01 |
+| hand-off views | read back against the block | setup and hold arcs within 0.01 ps; clock-to-output 13.1 ps slow and inputs 4 fF heavy from a doubled port load, fixed in the flow and not yet rerun | views-01 |
 | scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-03 |
 | DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-03 |
 | netlist against RTL | proved | proved, every flip-flop under its RTL name | signoff-03 |
@@ -69,7 +70,9 @@ NumPy, and the sign-off command `signoff`, which is the project's sign-off.
 | `python3 scripts/reset_sim.py` | four-state reset simulation of the RTL |
 | `python3 scripts/slvt_share.py NETLIST` | SLVT share of the cells |
 | `openroad -exit scripts/rc_correlation.tcl` | per-layer R and C of the flow's table against OpenRCX |
-| `openroad -exit scripts/stage_margins.tcl` | slack lost by every endpoint from placement and global route to sign-off |
+| `openroad -exit scripts/stage_margins.tcl` | slack lost by every endpoint from placement, clock tree and global route to the routed block |
+| `make check-views` | reads the hand-off views back per corner against the block, and the abstract against the M7 bands |
+| `make tech-tables`, `make pin-table PIN_RUN=run` | regenerate the tables of `doc/flow.rst` and `doc/integration.rst` |
 
 `build/` holds every result and is made from the committed files. Stages are
 redone when the content of their inputs changes.
