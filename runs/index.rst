@@ -305,6 +305,6 @@ is taken with ideal clocks and placement-estimated wires.
      - -4,988 routed
      - -20.8 (SS) after the swap
      - 0
-     - 3,017 to 3,673 router violations in the ECO
+     - 152 to 3,305 router violations left in the ECO
      - 56,766
      - 58%

@@ -74,9 +74,10 @@ and the block had 297 slew pins and hold -20.8 ps after it.
    wires (751 nets on changed cells). The router went from 23,552 to 3,305
    violations and stayed there. The run was stopped in its fifth pass.
 3. Commit 57df143, pass 1 with hold alone (175 hold buffers, 345 nets on
-   changed cells). The router stood at 3,673 violations after its second
-   pass when this record was written; that run was still going and its
-   outcome is not part of this record.
+   changed cells). The router went from 20,143 to 3,673 and then 152
+   violations, and stayed at 152 to its 30th pass, so pass 1 kept its
+   swapped database. Pass 2 (sizing and hold again) was still running when
+   this record was written, and its outcome is not part of it.
 
 The router's report of the second attempt (3,305 markers) holds 1,500
 shorts, 1,315 end-of-line keep-outs and 147 spacing markers, 1,169 of them
@@ -92,5 +93,5 @@ signoff-05                setup (ps)  hold (ps)   slew pins
 global route, repaired    +65.9       +7.5        not counted
 routed, before the ECO    -57.0       -20.8       302
 ECO, after the swap       +0.9        -20.8       297
-ECO, rerouted             no clean reroute in three attempts
+ECO, rerouted             no clean reroute (3,017, 3,305, 152 left)
 ========================  ==========  ==========  ==========

@@ -15,7 +15,7 @@ single-port SRAMs, about 48,000 cells, closed at the slow corner (0.63 V,
 The picture shows the cells of the routed block of run signoff-03 (SRAMs
 grey, chain-table cells red, other cells blue, M7 bands orange).
 
-**Status: not signed off.** The last complete run is still signoff-03, one uninterrupted `make signoff` from a clean checkout of commit 385ba8c: routed with no router violation, filled, streamed to GDS, with the hand-off views, the whole sign-off run and the project's own scripts. Setup and hold are met in both modes at SS, TT and FF there (setup +0.9 ps at SS, hold +3.3 ps at FF), 26 groups of checks pass, and 1,100 pins over the 250 ps slew limit and one pin over its capacitance limit stay open. The flow has changed since: a 20% slew margin at global route, an RC table refitted on signoff-04 (every layer within 4.0% of OpenRCX on signoff-05's routed block), a chain-table derate of 1.18 at global route (8 endpoints left that meet the global route's margin and fail after extraction, from 75), stage margins timed on each stage's own database, an ECO in two passes with driver sizing for slew, and timing models without the doubled port load. No complete run of this flow has finished: signoff-05's ECO reroute stopped at about 3,000 router violations in two attempts, and a third with hold alone stood at 3,673 when this was written, so the changes are recorded by stage in `runs/` and the open items stand in `signoff/pending`.
+**Status: not signed off.** The last complete run is still signoff-03, one uninterrupted `make signoff` from a clean checkout of commit 385ba8c: routed with no router violation, filled, streamed to GDS, with the hand-off views, the whole sign-off run and the project's own scripts. Setup and hold are met in both modes at SS, TT and FF there (setup +0.9 ps at SS, hold +3.3 ps at FF), 26 groups of checks pass, and 1,100 pins over the 250 ps slew limit and one pin over its capacitance limit stay open. The flow has changed since: a 20% slew margin at global route, an RC table refitted on signoff-04 (every layer within 4.0% of OpenRCX on signoff-05's routed block), a chain-table derate of 1.18 at global route (8 endpoints left that meet the global route's margin and fail after extraction, from 75), stage margins timed on each stage's own database, an ECO in two passes with driver sizing for slew, and timing models without the doubled port load. No complete run of this flow has finished: signoff-05's ECO reroute stopped at about 3,000 router violations in two attempts, and at 152 with hold alone in a third, so the changes are recorded by stage in `runs/` and the open items stand in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
