@@ -107,7 +107,8 @@ build/flow/6_route.odb: build/stamps/route.sha
 
 build/flow/6_eco.odb: build/stamps/eco.sha
 	ECO_PASS=1 $(OPENROAD) build/flow/6_eco1.log flow/eco.tcl
-	ECO_PASS=2 $(OPENROAD) build/flow/6_eco.log flow/eco.tcl
+	ECO_PASS=2 $(OPENROAD) build/flow/6_eco2.log flow/eco.tcl
+	ECO_PASS=3 $(OPENROAD) build/flow/6_eco.log flow/eco.tcl
 
 build/flow/6_final.odb: build/stamps/final.sha
 	$(OPENROAD) build/flow/6_final.log flow/final.tcl

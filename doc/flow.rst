@@ -296,14 +296,15 @@ release run's own block is in its record.
 ECO stage
 ---------
 
-The ECO stage runs twice. Pass 1 reads the routed block with its extracted
-parasitics at SS and FF, repairs setup and hold and writes ``6_eco1``. Pass
-2 does the same on pass 1's result, and repairs slew and capacitance as
-well, and writes ``6_eco``. With both repairs in one pass the reroute of
-signoff-05 (181 sized drivers, 213 hold buffers) stopped at about 3,000
-violations twice. A pass works in this order:
+The ECO stage runs three times. Pass 1 reads the routed block with its
+extracted parasitics at SS and FF, repairs setup, hold, slew and capacitance,
+routes the block again and writes ``6_eco1``. Pass 2 does the same on pass
+1's result and extraction and writes ``6_eco2``. Pass 3 swaps threshold
+voltages for setup on pass 2's extraction and writes ``6_eco``; it changes no
+wire. A pass that finds nothing to fix copies its input. A pass works in this
+order:
 
-1. Setup, by threshold voltage. The kit's LVT and SLVT cells have the same
+1. Setup by threshold voltage. The kit's LVT and SLVT cells have the same
    outline and pin shapes and differ only in their threshold-voltage
    layers, so a swap changes neither placement nor wires, and the extracted
    parasitics stay exact. Each round takes the worst path to every endpoint
@@ -311,36 +312,55 @@ violations twice. A pass works in this order:
    flip-flops included, clock-tree cells and clock gates not) to SLVT, while
    the SLVT share stays under 30% of the cells (the specification allows
    35%). A swapped cell that lies on a path failing hold beyond the hold
-   slack before the ECO goes back to LVT and is not swapped again.
-2. Slew and capacitance (pass 2 only), inside the incremental global
+   slack before the pass goes back to LVT and is not swapped again.
+2. Slew and capacitance (passes 1 and 2), inside the incremental global
    route. The driver of every net with a pin over 225 ps, or over its
-   capacitance limit, takes the next larger cell of its function and threshold voltage, for
-   up to four rounds. A driver still over 250 ps that has no larger size
-   gets a BUFx4f beside it that takes the whole net, and a net whose far
-   loads alone are over the limit gets one halfway to them.
-3. Hold, by the resizer with new cells; endpoints that it leaves get a
-   delay buffer of their own.
+   capacitance limit, takes the next larger cell of its function and
+   threshold voltage, for up to four rounds. A driver still over 250 ps
+   that has no larger size gets a BUFx4f beside it that takes the whole
+   net, and a net whose far loads alone are over the limit gets one halfway
+   to them.
+3. Setup by sizing (passes 1 and 2). A path within the setup margin that
+   has no LVT cell left is sized: on the worst path to each such endpoint
+   the data-path cell with the longest delay that has a larger size of its
+   function and threshold voltage takes it on trial, and keeps it only when
+   the endpoint gains and the block's worst slack does not drop; up to
+   three cells are tried per endpoint and eight rounds are run. The nets
+   keep their extracted wires, so this timing is exact until the route.
+4. Hold (passes 1 and 2), by the resizer with new cells and a 5 ps margin;
+   endpoints that it leaves get a delay buffer of their own.
+
+Passes 1 and 2 swap and size to a setup margin of 5 ps, which the route
+after them may take; pass 3 swaps to 0 ps on the last extraction, which
+stays exact. On signoff-05's block, pass 1 without the margin and the sizing
+came out of its route at -7.6 ps on three paths with no LVT cell left, one
+of them through a slew buffer that the pass had added; sizing two cells on
+them gave +6.5 ps on the same extraction (eco-04).
 
 Unchanged cells (same outline and place; a threshold-voltage swap counts as
 unchanged) are locked during placement, so that only new and resized cells
-move. Nets on changed cells keep their wires, and the detailed router
-repairs them in place. When their wires were removed, the incremental global
-route sent them down to M2 and M3 and their loads reached 457 ps
-(signoff-04), and with the global-route stage's layer adjustments the router
-stopped at 3,017 violations (signoff-05, first ECO). The block is then
-extracted again. A pass keeps its swapped database, with its input's SPEF,
-when the router does not finish without violations within 30 passes, and
-pass 2 also does so when setup after the reroute fails and is more than
-1 ps worse than after its swap. Pass 1 keeps a clean reroute that lost setup, because pass 2 swaps on its
-extraction, which is exact.
+move. The incremental global route takes the global-route stage's layer
+adjustments and resistance-aware layer assignment, so that the nets of new
+and resized cells get guides of the same kind as the rest. Then every signal
+wire is removed and the whole block is routed again from the guides, as in
+the routing stage; the guides of untouched nets are the ones that the
+routing stage followed. A pass keeps its new cells only when the router
+finishes without violations within 30 passes and every net is routed;
+otherwise its swapped database, with its input's SPEF, is its result. The
+block is extracted after each route, and the next pass works on that
+extraction.
+
+Routed in place, with the wires of untouched nets kept, the router stopped
+with DRT-1231 (a pin without an access point) on the scan-enable pin of one
+chain-table flip-flop in each of signoff-05's three attempts, and the route
+that followed in the same session, after that cell's wires were removed,
+stayed at 152 to 3,305 violations for 30 passes. The route of the whole
+block from the guides took signoff-05's routed block, with 181 sized
+drivers, 3 slew buffers and the hold buffers of the same pass, to no
+violation in 9 passes (eco-04).
 
 Setup was first repaired with the resizer's buffering on the wire-load
 estimate, and it fell from -97.6 to -181.7 ps once routed (signoff-02).
 Repair by the resizer's sizing alone stopped inside the incremental global
 route with RSZ-0074 (route-05-loss). Slew sizing before the incremental
 route began left the detailed router with 4,062 violations (eco-02).
-
-The router can stop with DRT-1231 (a pin without an access point) on a cell
-beside the edits whose nets were left routed. The stage then removes the
-wires of every net on the cells that the log names and routes again, at
-most four times, and it writes the placed block before the first attempt.

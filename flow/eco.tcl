@@ -1,9 +1,12 @@
 set flow_corners {slow fast}
 source flow/setup.tcl
 
-# The ECO runs twice. Pass 1 starts from the routed block (6_route) and
-# writes 6_eco1; pass 2 starts from that and writes 6_eco. A pass that
-# finds nothing to fix copies its input.
+# The ECO runs three times. Passes 1 and 2 repair with new and resized
+# cells and route the block again: pass 1 starts from the routed block
+# (6_route) and writes 6_eco1, pass 2 starts from that and writes 6_eco2.
+# Pass 3 starts from 6_eco2 and writes 6_eco; it only swaps threshold
+# voltages on the extracted parasitics of the last route, which changes no
+# wire. A pass that finds nothing to fix copies its input.
 set eco_pass 1
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne ""} {
     set eco_pass $::env(ECO_PASS)
@@ -15,10 +18,14 @@ switch -- $eco_pass {
     }
     2 {
         set eco_in 6_eco1
+        set eco_out 6_eco2
+    }
+    3 {
+        set eco_in 6_eco2
         set eco_out 6_eco
     }
     default {
-        error "eco: ECO_PASS is '$eco_pass', not 1 or 2"
+        error "eco: ECO_PASS is '$eco_pass', not 1, 2 or 3"
     }
 }
 set tag 6_eco$eco_pass
@@ -167,11 +174,15 @@ proc swap_vt {db_inst to} {
     return 1
 }
 
+# Passes 1 and 2 route the block again after their edits, so they swap
+# and size to a 5 ps setup margin for the route; pass 3 swaps on the last
+# extraction, which stays exact, to 0 ps.
+set setup_margin [expr {$eco_pass < 3 ? 5.0 : 0.0}]
 set hold_floor [expr {min(0.0, [slack slow min], [slack fast min])}]
 set swapped {}
 set frozen {}
 for {set pass 1} {$pass <= 30} {incr pass} {
-    set paths [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1]
     if {![llength $paths]} {
         break
     }
@@ -204,7 +215,7 @@ for {set pass 1} {$pass <= 30} {incr pass} {
             }
         }
     }
-    puts $report [format "vt swap pass %d: %d endpoints failing setup, %d cells to SLVT, %d back to LVT for hold, SLVT %d of %d cells; setup WNS %.1f ps" \
+    puts $report [format "vt swap pass %d: %d endpoints within the setup margin, %d cells to SLVT, %d back to LVT for hold, SLVT %d of %d cells; setup WNS %.1f ps" \
         $pass [llength $paths] $batch $reverted $slvt_count $cell_count [slack slow max]]
     flush $report
     if {$batch == 0} {
@@ -218,20 +229,19 @@ write_db $flow_dir/${tag}_swap.odb
 # hold, slew and capacitance repair
 # Hold is repaired with new cells, on the extracted parasitics of the
 # routed block. Nets that the repair makes are timed on a wire-load
-# estimate (EST-0027) until they are routed, so the stage extracts the
-# block again at its end and keeps the swapped database when setup came
-# out worse, or when the router cannot finish without violations. Setup is
-# not repaired this way: buffering on the wire-load estimate left setup
-# worse (signoff-02).
+# estimate (EST-0027) until they are routed, so the pass extracts the
+# block again after its route, and the next pass works on that extraction.
+# Setup is not repaired with new cells: buffering on the wire-load
+# estimate left setup worse (signoff-02). Pass 3 swaps threshold voltages
+# on the last extraction instead.
 #
 # Slew and capacitance are repaired by sizing up the driver of each net
 # with a pin over the limit, one drive step a round, to the same threshold
 # voltage, inside the incremental global route, so that the router sees
-# the new outlines and pin shapes. The net keeps its extracted wire, so its
-# slew after sizing is exact until the driver moves. Sizing targets 225 ps,
-# 10% inside the constraints' 250 ps, for the driver's move and reroute.
-# eco-02 sized 178 drivers before the incremental session began and left
-# the detailed router with 4,062 violations.
+# the new outlines and pin shapes. Sizing targets 225 ps, 10% inside the
+# constraints' 250 ps, for the driver's move and reroute. eco-02 sized 178
+# drivers before the incremental session began and left the detailed
+# router with 4,062 violations.
 proc limit_violators {kind} {
     global report_dir tag
     set file $report_dir/${tag}_$kind.rpt
@@ -302,6 +312,7 @@ proc stronger {db_inst} {
     return [lindex $best 0]
 }
 proc size_for_limits {report} {
+    global eco_pass
     set_max_transition 225 [current_design]
     set sized {}
     for {set round 1} {$round <= 4} {incr round} {
@@ -369,7 +380,7 @@ proc size_for_limits {report} {
             incr beside
             insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $net \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+                -buffer_name eco${eco_pass}_slew_$buffered -net_name eco${eco_pass}_slew_net_$buffered
         } else {
             set far [dict get $far_loads $driver_name]
             set far_x 0.0
@@ -383,27 +394,136 @@ proc size_for_limits {report} {
             incr buffered
             insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $far \
                 -location [list [expr {0.5 * ($x + $far_x / $count) / $dbu}] [expr {0.5 * ($y + $far_y / $count) / $dbu}]] \
-                -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+                -buffer_name eco${eco_pass}_slew_$buffered -net_name eco${eco_pass}_slew_net_$buffered
         }
     }
     puts $report "slew buffers: $buffered, of them $beside beside a driver that has no larger size"
     return [expr {[dict size $sized] + $buffered}]
 }
 
-# Pass 1 repairs hold alone and pass 2 slew and capacitance (and any hold
-# left), so that each reroute has fewer edits. With both in one pass,
-# signoff-05's reroute of 181 sized drivers and 213 hold buffers stopped at
-# about 3,000 violations twice, and a pass whose reroute fails keeps only
-# its swap.
-set electrical [expr {$eco_pass == 2 && ([sta::max_slew_violation_count] || [sta::max_capacitance_violation_count])}]
-set physical [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0 || $electrical}]
+# setup by sizing
+# A path that still fails setup after the swap, or lies within the margin,
+# has no LVT cell left on it. On the worst path to each such endpoint the
+# data-path cell with the longest delay that has a larger size of the same
+# function and threshold voltage takes it, one step a round. The nets keep
+# their extracted wires, so the timing after sizing is exact until the
+# cells move and the block is routed again. A round that makes the worst
+# slack worse is undone and ends the sizing. Signoff-05's first pass lost
+# 8.5 ps of setup to its reroute and a slew buffer on three paths that had
+# no LVT cell left (eco-04).
+proc pin_arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+# The data-path cells of a path with their delays, longest first. A path
+# lists its pins from the endpoint back, so a cell's output pin comes just
+# before its input pin. The delay is taken from the worst arrivals at the
+# two pins. The path is read out before any arrival is asked for, since
+# that updates the timing and frees the path.
+proc path_cells_by_delay {path_end} {
+    set data {}
+    foreach db_inst [data_cells $path_end] {
+        dict set data [$db_inst getName] $db_inst
+    }
+    set pairs {}
+    set out_pin ""
+    foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+            set out_pin ""
+            continue
+        }
+        if {[$pin is_driver]} {
+            set out_pin $pin
+        } elseif {[$pin is_load] && $out_pin ne "" && [$out_pin instance] eq [$pin instance]} {
+            set db_inst [sta::sta_to_db_inst [$pin instance]]
+            if {$db_inst ne "NULL" && $db_inst ne "" && [dict exists $data [$db_inst getName]]} {
+                lappend pairs [list $db_inst $pin $out_pin]
+            }
+            set out_pin ""
+        }
+    }
+    return $pairs
+}
+proc endpoint_slack {pin} {
+    return [get_property $pin slack_max]
+}
+proc size_for_setup {report margin} {
+    set sized {}
+    for {set round 1} {$round <= 8} {incr round} {
+        set paths [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
+        if {![llength $paths]} {
+            break
+        }
+        set work {}
+        foreach path_end $paths {
+            lappend work [list [$path_end pin] [path_cells_by_delay $path_end]]
+        }
+        unset paths
+        # Each endpoint in turn: its cells longest delay first, each sized
+        # up on trial and kept only when the endpoint gains and the worst
+        # slack of the block does not drop.
+        set count 0
+        foreach item $work {
+            lassign $item endpoint pairs
+            set candidates {}
+            foreach pair $pairs {
+                lassign $pair db_inst in_pin out_pin
+                if {[[$db_inst getMaster] isSequential] || [dict exists $sized [$db_inst getName]]} {
+                    continue
+                }
+                lappend candidates [list [expr {[pin_arrival $out_pin] - [pin_arrival $in_pin]}] $db_inst]
+            }
+            set tried 0
+            foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+                set db_inst [lindex $candidate 1]
+                set twin [stronger $db_inst]
+                if {$twin eq ""} {
+                    continue
+                }
+                if {[incr tried] > 3} {
+                    break
+                }
+                set master [[$db_inst getMaster] getName]
+                set endpoint_before [endpoint_slack $endpoint]
+                set worst_before [slack slow max]
+                $db_inst swapMaster [[ord::get_db] findMaster $twin]
+                if {[endpoint_slack $endpoint] > $endpoint_before + 0.1 && [slack slow max] >= $worst_before - 0.01} {
+                    dict set sized [$db_inst getName] 1
+                    incr count
+                    break
+                }
+                $db_inst swapMaster [[ord::get_db] findMaster $master]
+            }
+        }
+        puts $report [format "setup sizing round %d: %d endpoints within %.0f ps, %d cells sized up; setup WNS %.1f ps" \
+            $round [llength $work] $margin $count [slack slow max]]
+        flush $report
+        if {!$count} {
+            break
+        }
+    }
+    return [dict size $sized]
+}
+
+# Passes 1 and 2 repair hold, slew and capacitance; pass 3 only swaps.
+set electrical [expr {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
+set physical [expr {$eco_pass < 3 && ([slack slow max] < 0.0 || [slack slow min] < 0.0 || [slack fast min] < 0.0 || $electrical)}]
 if {$physical} {
+    # The incremental route takes the global-route stage's layer
+    # adjustments and resistance-aware assignment, so that the nets of
+    # new and resized cells get guides of the same kind as the rest. Plain,
+    # it put the sized drivers' nets on M2 and M3 (signoff-04: a BUFx4's
+    # net went from 35.6 to 48.1 fF and its loads to 457 ps).
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.40
+    set_global_routing_layer_adjustment M4-M7 0.20
     global_route -start_incremental
     set sized 0
     if {$electrical} {
         set sized [size_for_limits $report]
         puts $report [state "after sizing $sized drivers"]
     }
+    set setup_sized [size_for_setup $report $setup_margin]
+    puts $report [state "after sizing $setup_sized cells for setup"]
     repair_timing -hold -hold_margin 5
     set hold_buffer [lindex $hold_buffers 0]
     set added 0
@@ -418,7 +538,7 @@ if {$physical} {
         foreach pin $pins {
             incr added
             insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
-                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+                -buffer_name eco${eco_pass}_hold_$added -net_name eco${eco_pass}_hold_net_$added
         }
     }
 
@@ -439,15 +559,7 @@ if {$physical} {
     }
     check_placement -verbose
 
-    # wires of touched nets
-    # Nets whose pins changed keep their wires, and the detailed router
-    # repairs them in place. Removing the wires of every net on a changed
-    # cell had them routed again from the incremental global route, which
-    # put them on M2 and M3 (signoff-04, 384 nets: loads at 457 ps) or,
-    # with the global-route stage's layer adjustments, left the router
-    # stuck at 3,017 violations (signoff-05, 533 nets). The count is
-    # reported only.
-    set rerouted 0
+    set touched_nets 0
     foreach net [$block getNets] {
         set name [$net getName]
         set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [pins_of $net]}]
@@ -462,73 +574,53 @@ if {$physical} {
             }
         }
         if {$touched} {
-            incr rerouted
+            incr touched_nets
         }
     }
-    puts "nets on new, resized or moved cells: $rerouted"
-    global_route -end_incremental -congestion_report_file $report_dir/${tag}_congestion.rpt
-    write_db $flow_dir/${tag}_placed.odb
+    global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/${tag}_congestion.rpt
 
-    # detailed route
-    # The router can stop with DRT-1231 on a pin of a cell beside the edits
-    # whose own nets were left routed. The wires of every net on such a cell
-    # are then removed too, and the route is run again. The router's messages
-    # are taken from a copy of its output, because the log file is written
-    # only when the session ends.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_dir/${tag}_drc.rpt -verbose 1 -droute_end_iter 30} message]
-        set router_text [utl::teeStringEnd]
-        if {!$failed} {
-            break
+    # detailed route of the whole block
+    # Every signal wire is removed and the block is routed again from the
+    # global route's guides, as in the routing stage. The guides of nets
+    # that the edits did not touch are those that the routing stage
+    # followed. Routed in place, with the wires of untouched nets kept, the
+    # router stopped with DRT-1231 on a pin beside the edits in each of
+    # signoff-05's three attempts, and the route that followed in the same
+    # session stayed at 152 to 3,305 violations for 30 passes.
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
         }
-        if {$attempt >= 4 || ![string match *DRT-1231* $message]} {
-            error $message
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
         }
-        set cells {}
-        foreach line [split $router_text "\n"] {
-            if {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> cell]} {
-                dict set cells $cell 1
-            }
-        }
-        if {![dict size $cells]} {
-            error "$message, and the router's output names no pin"
-        }
-        global_route -start_incremental
-        foreach cell [dict keys $cells] {
-            set inst [$block findInst $cell]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $cell]]
-            }
-            if {$inst eq "NULL"} {
-                error "DRT-1231 names $cell, which is not in the block"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    incr rerouted
-                }
-            }
-        }
-        global_route -end_incremental
-        puts "detailed route attempt $attempt stopped with DRT-1231, wires removed on [dict size $cells] cells"
     }
-    set violations [detailed_route_num_drvs]
+    puts $report "nets on new, resized or moved cells $touched_nets; wires removed from $unrouted nets for the route of the whole block"
+    flush $report
+    write_db $flow_dir/${tag}_placed.odb
+    set failed [catch {detailed_route -output_drc $report_dir/${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30} message]
+    if {$failed} {
+        puts $report "the detailed route stopped: $message"
+        set violations -1
+    } else {
+        set violations [detailed_route_num_drvs]
+    }
     write_db $flow_dir/${tag}_routed.odb
 
-    # The new cells are kept only when the router finishes without
-    # violations; in pass 2 they must also leave setup met, or no worse
-    # than the swap alone did. Otherwise the swapped database, whose wires
-    # are the pass's input, stands as the pass's result, and the report
-    # says so. Pass 1 keeps a clean reroute that lost setup, because pass
-    # 2 swaps on its extraction.
-    if {$violations || ![design_is_routed]} {
+    # A pass keeps its new cells only when the router finishes without
+    # violations and every net is routed. Otherwise the swapped database,
+    # whose wires are the pass's input, stands as the pass's result, and
+    # the report says so.
+    if {$violations != 0 || ![design_is_routed]} {
         puts $report "the router left $violations violations (see ${tag}_drc.rpt) or unrouted nets after the repair with new cells: $eco_out.odb is the swapped database ${tag}_swap.odb"
         file copy -force $flow_dir/${tag}_swap.odb $flow_dir/$eco_out.odb
         file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
     } else {
-        # state after the ECO
+        set antenna_nets [check_antennas -report_file $report_dir/${tag}_antenna.rpt]
+        # state after the pass
         # Extraction drops the router's patches from the database in
         # memory, so it runs only after the database is written.
         set platform_dir [file dirname [file dirname $tech_lef]]
@@ -548,23 +640,15 @@ if {$physical} {
                 incr changed
             }
         }
-        puts $report "cells swapped to SLVT [dict size $swapped], sized up for slew or capacitance $sized, added (hold and slew buffers) $new_cells, moved or resized $changed, nets on changed cells $rerouted"
-        puts $report [state after]
-        set setup_after [slack slow max]
-        if {$eco_pass == 2 && $setup_after < 0.0 && $setup_after < $setup_swap - 1.0} {
-            puts $report [format "setup after the repair with new cells (%.1f ps) is worse than after the swap (%.1f ps): $eco_out.odb is the swapped database ${tag}_swap.odb" \
-                $setup_after $setup_swap]
-            file copy -force $flow_dir/${tag}_swap.odb $flow_dir/$eco_out.odb
-            file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
-        } else {
-            file copy -force $flow_dir/${tag}_routed.odb $flow_dir/$eco_out.odb
-            file copy -force $flow_dir/${tag}_routed.spef $flow_dir/$eco_out.spef
-        }
+        puts $report "cells swapped to SLVT [dict size $swapped], sized up for slew or capacitance $sized, sized up for setup $setup_sized, added (hold and slew buffers) $new_cells, moved or resized $changed, antenna nets $antenna_nets"
+        puts $report [state "after the route"]
+        file copy -force $flow_dir/${tag}_routed.odb $flow_dir/$eco_out.odb
+        file copy -force $flow_dir/${tag}_routed.spef $flow_dir/$eco_out.spef
     }
 } else {
     # no new cell: the swapped database is the result and its wires and
-    # parasitics are the routed block's
-    puts $report "no repair with new cells needed: $eco_out.odb is the swapped database"
+    # parasitics are its input's
+    puts $report "no repair with new cells: $eco_out.odb is the swapped database"
     file copy -force $flow_dir/${tag}_swap.odb $flow_dir/$eco_out.odb
     file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
 }
