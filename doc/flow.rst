@@ -316,10 +316,13 @@ order:
 2. Slew and capacitance (passes 1 and 2), inside the incremental global
    route. The driver of every net with a pin over 225 ps, or over its
    capacitance limit, takes the next larger cell of its function and
-   threshold voltage, for up to four rounds. A driver still over 250 ps
-   that has no larger size gets a BUFx4f beside it that takes the whole
-   net, and a net whose far loads alone are over the limit gets one halfway
-   to them.
+   threshold voltage, for up to four rounds. A driver still over 225 ps
+   that has no larger size (or is a scan flip-flop, which keeps its size)
+   gets a BUFx4f beside it that takes the whole net, and a net whose far
+   loads alone are over 225 ps gets one halfway to them. With buffers only
+   over 250 ps, nets left between 225 and 250 ps rose by up to 16 ps in the
+   route after the pass, from the larger loads of the sized cells, and 8
+   pins were over the limit (eco-04).
 3. Setup by sizing (passes 1 and 2). A path within the setup margin that
    has no LVT cell left is sized: on the worst path to each such endpoint
    the data-path cell with the longest delay that has a larger size of its

@@ -336,14 +336,17 @@ proc size_for_limits {report} {
             break
         }
     }
-    set_max_transition 250 [current_design]
-    # What sizing left over the limit gets a BUFx4f. Where the driver's own
-    # output is over the limit and it is already the largest of its kind,
-    # the buffer goes beside it and takes over the whole net. Where only
-    # far loads are over it, the wire's resistance is the cause, and the
-    # buffer goes halfway between the driver and those loads and drives
-    # them alone.
+    # What sizing left over 225 ps gets a BUFx4f. Where the driver's own
+    # output is over it and the driver is already the largest of its kind
+    # (or a scan flop, which keeps its size), the buffer goes beside it and
+    # takes over the whole net. Where only far loads are over it, the
+    # wire's resistance is the cause, and the buffer goes halfway between
+    # the driver and those loads and drives them alone. With buffers only
+    # over 250 ps, nets left between 225 and 250 ps rose by up to 16 ps in
+    # the route after the pass, from the larger loads of the sized cells,
+    # and 8 pins were over the limit (eco-04).
     set violating [limit_violators max_slew]
+    set_max_transition 250 [current_design]
     set over {}
     set far_loads {}
     foreach name $violating {
