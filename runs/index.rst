@@ -308,3 +308,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 152 to 3,305 router violations left in the ECO
      - 56,766
      - 58%
+   * - :doc:`eco-04`
+     - frozen RTL, signoff-05's routed block (scratch), ECO of 8567dcd before its margin
+     - ECO pass 1 with the route of the whole block; dry trials of setup sizing and slew buffers at 225 ps
+     - -57.0 routed, -7.6 after pass 1's route
+     - not recorded
+     - +2.7 after pass 1's route
+     - 0
+     - 0 router violations (9 passes)
+     - 56,982
+     - 58%
