@@ -322,7 +322,11 @@ order:
    loads alone are over 225 ps gets one halfway to them. With buffers only
    over 250 ps, nets left between 225 and 250 ps rose by up to 16 ps in the
    route after the pass, from the larger loads of the sized cells, and 8
-   pins were over the limit (eco-04).
+   pins were over the limit (eco-04). Clock nets are left out of both
+   sizing and buffering, so the tree stays as the tree stage built it: the
+   first whole run of this ECO buffered the outputs of two chain-table
+   clock gates, and the branches behind them failed hold by 20.3 ps after
+   the route (signoff-06).
 3. Setup by sizing (passes 1 and 2). A path within the setup margin that
    has no LVT cell left is sized: on the worst path to each such endpoint
    the data-path cell with the longest delay that has a larger size of its

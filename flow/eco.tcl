@@ -267,6 +267,15 @@ proc exact_pin {name} {
     }
     return $pin
 }
+# The clock tree is left as the tree stage built it: its buffers and gates
+# are neither sized nor buffered here. With slew buffers at 225 ps, the
+# first whole run of this ECO put BUFx4f cells on the outputs of two
+# chain-table clock gates (224 to 250 ps), and the shifted branches failed
+# hold by 20.3 ps after the route (signoff-06).
+proc is_clock_net {net} {
+    set db_net [sta::sta_to_db_net $net]
+    return [expr {$db_net ne "NULL" && $db_net ne "" && [$db_net getSigType] eq "CLOCK"}]
+}
 proc violator_drivers {} {
     set drivers {}
     foreach kind {max_slew max_capacitance} {
@@ -276,7 +285,7 @@ proc violator_drivers {} {
                 continue
             }
             set net [get_nets -quiet -of_objects $pin]
-            if {$net eq ""} {
+            if {$net eq "" || [is_clock_net $net]} {
                 continue
             }
             foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
@@ -374,6 +383,9 @@ proc size_for_limits {report} {
             continue
         }
         set net [get_nets -of_objects $driver]
+        if {[is_clock_net $net]} {
+            continue
+        }
         lassign [$db_inst getLocation] x y
         if {$driver_name in $violating || ![dict exists $far_loads $driver_name]} {
             if {[stronger $db_inst] ne ""} {
