@@ -318,3 +318,23 @@ is taken with ideal clocks and placement-estimated wires.
      - 0 router violations (9 passes)
      - 56,982
      - 58%
+   * - :doc:`route-09`
+     - frozen RTL, signoff-05's clock-tree database (scratch)
+     - global route with the double-spacing rule kept on six clock root and trunk nets; detailed route not run
+     - +72.1 at global route, repaired
+     - 0 at global route
+     - +4.2 (FF) at global route
+     - not run
+     - no GRT-0183, no overflow
+     - not recorded
+     - 58%
+   * - :doc:`signoff-06`
+     - frozen RTL, commit c14f918 (clean clone), release 1.0
+     - three ECO passes with routes of the whole block, final, views, whole sign-off run, record and release runs
+     - -57.0 routed, +9.3 final
+     - 0 final
+     - +0.9 (FF)
+     - 0
+     - DRC, LVS and routing pass; SIGNOFF PASS with --record; stage_margins open
+     - 57,024
+     - 58%
