@@ -5,10 +5,10 @@ Dorab-LSD is delivered to the SoC as one hard macro, ``dorab_lsd``, with a
 die of 242.688 x 152.280 um. ``make views`` writes its GDS, the LEF
 abstract, Liberty views at the slow, typical and fast corners, the final
 netlist, SPEF and the SDC of each mode. Figures on this page come from run
-signoff-03, the clean ``make signoff`` of commit 385ba8c, unless another
-run is named. That run is not signed off. It leaves 1,100 pins over the
-250 ps slew limit at SS and one pin over its capacitance limit (see the
-README).
+signoff-06, the clean ``make signoff`` of commit c14f918 that is release
+1.0, unless another run is named. Every check of the sign-off run passes on
+it; the block is not signed off only because the specification's stage
+margins are open (see the README and release-1.0).
 
 The Liberty views model the functional mode with ``scan_en`` held at 0. They
 carry no on-chip variation of their own, so the SoC's derates apply to their
@@ -29,11 +29,11 @@ edge, each centred on a track of its layer. The north edge has no pins.
 Positions are pin centres, measured from the die's lower-left corner, and
 every pin reaches 0.084 um into the block from its edge. Pins are placed by
 the tool near the logic that they serve, so the bits of a bus are not in
-order along the edge. The LEF view of signoff-03 holds the same pins as
-its DEF.
+order along the edge. The LEF view of signoff-06 holds the same pins as
+its DEF, with the same directions as its Liberty views (views-02).
 
 The tables below are written from the final DEF by ``make pin-table
-PIN_RUN=signoff-03`` (``scripts/pin_table.py``), which names the run in the
+PIN_RUN=signoff-06`` (``scripts/pin_table.py``), which names the run in the
 file that it writes.
 
 .. include:: pins.rst
@@ -143,10 +143,16 @@ period, in both directions. Inside the block the budgets were timed with
 every input driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with
 4 fF. The Liberty views give each port's setup, hold and clock-to-output
 arcs from the clock pin, so the SoC can time its side against those arcs
-directly. The views of signoff-03 count the 4 fF port load twice, so their
-clock-to-output arcs are up to 13.1 ps slow at SS and their input pins
-4 fF heavy (views-01). The flow now writes the models without it, and
-views from that flow have not been produced yet. The SDC files find the reference register with a helper of the
+directly. Read back against the block at each corner, the views of
+signoff-06 give every setup and hold arc within 0.01 ps, every
+clock-to-output arc within 0.31 ps and every input pin capacitance exactly
+(views-02). Each output has one clock-to-output table, written from its
+longest path, so a hold check through the model at an output is
+optimistic: at SS the shortest path to ``s_axis_pix_tready`` is 287.8 ps
+shorter than the model's arc. Hold at the outputs rests on the block's own
+port budgets, which sign-off checks. The views of signoff-03 counted the
+4 fF port load twice (views-01); the flow has written them without it since
+810796f. The SDC files find the reference register with a helper of the
 sign-off tool (``/opt/signoff/sdc.tcl``), so a timer without that helper
 reads them only once the two ``at_mean_arrival`` lines are replaced by the
 clock and reference pin that the helper returns.
@@ -202,9 +208,9 @@ simulation without cell delays, so glitch power is left out.
 ==============================================  =========
 part                                            power
 ==============================================  =========
-clock network                                   6.3 mW
+clock network                                   6.2 mW
 registers                                       4.2 mW
-combinational logic                             1.7 mW
+combinational logic                             1.8 mW
 nine SRAMs, from their Liberty views            21.8 mW
 nine SRAMs, 2 mW each by estimate               18.0 mW
 total                                           52.0 mW
@@ -224,7 +230,8 @@ One third of the M7 tracks is reserved for the SoC's image buses, which cross
 the block from north to south. Tracks are counted from the block's west edge.
 The block puts no shape of its own in a band, power included, and its DEF
 holds each band as an M7 obstruction over the full height of the die. The
-LEF view of signoff-03 has no M7 obstruction inside a band.
+LEF view of signoff-06 has none of its 4,176 M7 shapes inside a band
+(views-02).
 
 =========================  ===================================================
 item                       value
@@ -255,7 +262,7 @@ synchronizers is an SDFHx1 on one of nine chains, 11,136 in all, and every
 clock gate passes the clock while ``scan_en`` is 1. The scan ports are on
 the south edge, and chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The chains of the final netlist of
-signoff-03, as traced by ``scripts/scan_shift_sim.py``:
+signoff-06, as traced by ``scripts/scan_shift_sim.py``:
 
 =====  ============  ======  ========
 chain  clock         flops   polarity
@@ -278,7 +285,7 @@ the final netlist.
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz. The shift
 mode is timed with both clocks at 10 ns, and it meets setup and hold at SS,
-TT and FF on signoff-03. The shift simulation of signoff-03 passes through
+TT and FF on signoff-06. The shift simulation of signoff-06 passes through
 all nine chains with both reset pins held high. In functional use
 ``scan_en`` must be held at 0.
 

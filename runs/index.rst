@@ -338,3 +338,13 @@ is taken with ideal clocks and placement-estimated wires.
      - DRC, LVS and routing pass; SIGNOFF PASS with --record; stage_margins open
      - 57,024
      - 58%
+   * - :doc:`views-02`
+     - frozen RTL, commit c14f918 (signoff-06's views)
+     - hand-off views read back against the block; every arc within 0.31 ps, pin capacitances exact
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 57,024
+     - 58%
