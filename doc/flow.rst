@@ -252,8 +252,27 @@ global route, 10 ps    -0.7 ps   102.2 ps  115.5 ps  131.6 ps  75 (derate 1.155)
 =====================  ========  ========  ========  ========  ===================
 
 The placement's worst loss is the scan input of a ``ring_clk`` register with
-more than 5 ns of slack at both stages. Whether the 1.18 derate brings the
-count to 0 on a whole run is in the run records (signoff-05).
+more than 5 ns of slack at both stages.
+
+On the release run, with the 1.18 derate, the target is missed by 8
+endpoints, all in the chain table (signoff-06; signoff-05, whose stages to
+routing it repeats, gave the same):
+
+=====================  ========  ========  ========  ========  ===================
+signoff-06             median    99%       99.9%     worst     meet, then fail
+=====================  ========  ========  ========  ========  ===================
+placement, 20 ps       19.8 ps   173.9 ps  221.7 ps  4,038 ps  346
+clock tree, 20 ps      1.3 ps    101.7 ps  128.7 ps  171.0 ps  344
+global route, 10 ps    -0.7 ps   112.7 ps  132.4 ps  152.0 ps  8 (derate 1.18)
+=====================  ========  ========  ========  ========  ===================
+
+The 8 meet the margin with 10.4 to 29.3 ps in the derated view and fail by
+2.6 to 23.0 ps after extraction. Scaled from their derated paths, a derate
+of about 1.22 would put all 8 below the margin in this block's view; it was
+not tried in a run, because the loss comes from the chain table's coupling
+and its gated launch clock, and the aim is to narrow it there before the
+margin is widened. The stage margins target stays open
+(``signoff/pending``).
 
 RC table
 --------
@@ -290,8 +309,24 @@ clock         10.3%     16.10       16.10       0.1615      0.1615
 Resistance is in ohm/um and capacitance in fF/um, with coupling capacitance
 counted to ground. The fit's residual is 0.2% of the extracted resistance
 and 13.4% of the capacitance (rms over the nets), so the layers' mean values
-are well defined, while single nets scatter about them. The check on the
-release run's own block is in its record.
+are well defined, while single nets scatter about them.
+
+On the release run's final block (signoff-06, 6_final.odb, 499,461 um of
+routed wire) every judged layer is within 3.5% and both estimates within
+0.2%:
+
+============  ========  ==========  ==========  ========  ==========  ==========  ========
+signoff-06    share     table R     OpenRCX R   error     table C     OpenRCX C   error
+============  ========  ==========  ==========  ========  ==========  ==========  ========
+M2            16.4%     29.77       29.77       +0.0%     0.1586      0.1643      -3.5%
+M3            24.9%     31.31       31.31       -0.0%     0.1354      0.1357      -0.2%
+M4            25.5%     18.04       18.04       +0.0%     0.1802      0.1772      +1.7%
+M5            8.9%      19.00       19.00       -0.0%     0.1461      0.1436      +1.8%
+M6            17.2%     11.87       11.87       -0.0%     0.1706      0.1712      -0.3%
+M7            7.1%      12.50       12.51       -0.0%     0.1475      0.1467      +0.5%
+signal        89.7%     22.57       22.56       +0.0%     0.1581      0.1582      -0.1%
+clock         10.3%     16.10       16.12       -0.1%     0.1615      0.1613      +0.2%
+============  ========  ==========  ==========  ========  ==========  ==========  ========
 
 ECO stage
 ---------
