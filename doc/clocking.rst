@@ -46,6 +46,23 @@ chain-table registers arrive 44.5 ps later on average than the free ones
 chain-table loop from a gated launch to a free capture carries that skew.
 Balancing the gated subtrees on better estimates is open.
 
+The tree builder gives the root and trunk nets of every tree, and the root
+net of every gated subtree, a double-spacing rule (566 nets). The global
+route stage takes the rule off all of them, because with all of them kept
+the incremental global route inside ``repair_design`` stopped with GRT-0183
+(heap underflow) on a chain-table subtree root (route-02). Kept on the six
+root and trunk nets alone (``clk_root``, ``clk_root_regs``, their
+``clknet_0`` nets and the two ``ring_clk`` roots), the global route and its
+repairs finish without GRT-0183 or overflow, for 584 um more wire
+(route-09). That database was not routed in detail, so the flow still
+routes every clock net with the default rule.
+
+In the release block (signoff-06) the ECO's first pass put a BUFx4f slew
+buffer on the outputs of two chain-table clock gates (``g_entry[13]`` and
+``g_entry[22]``, ``last_clock``), and its second pass repaired the hold that
+the shifted branches lost. The flow has left clock nets out of the ECO's
+sizing and buffering since 89ab323.
+
 Resets
 ------
 
