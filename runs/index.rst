@@ -348,3 +348,13 @@ is taken with ideal clocks and placement-estimated wires.
      - not run
      - 57,024
      - 58%
+   * - :doc:`release-1.0`
+     - frozen RTL, commit c14f918 (signoff-06's build)
+     - record and release sign-off runs: SIGNOFF PASS, 28 groups
+     - +9.3
+     - 0
+     - +0.9 (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - 57,024
+     - 58%

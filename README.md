@@ -12,42 +12,69 @@ single-port SRAMs, about 48,000 cells, closed at the slow corner (0.63 V,
 
 <img src="runs/6_final.png" width="480" alt="routed block: nine SRAMs along the north edge, logic and routing in the band below">
 
-The picture shows the cells of the routed block of run signoff-03 (SRAMs
-grey, chain-table cells red, other cells blue, M7 bands orange).
+The picture shows the cells of the routed block of release 1.0 (run
+signoff-06; SRAMs grey, chain-table cells red, other cells blue, M7 bands
+orange).
 
-**Status: not signed off.** The last complete run is still signoff-03, one uninterrupted `make signoff` from a clean checkout of commit 385ba8c: routed with no router violation, filled, streamed to GDS, with the hand-off views, the whole sign-off run and the project's own scripts. Setup and hold are met in both modes at SS, TT and FF there (setup +0.9 ps at SS, hold +3.3 ps at FF), 26 groups of checks pass, and 1,100 pins over the 250 ps slew limit and one pin over its capacitance limit stay open. The flow has changed since: a 20% slew margin at global route, an RC table refitted on signoff-04 (every layer within 4.0% of OpenRCX on signoff-05's routed block), a chain-table derate of 1.18 at global route (8 endpoints left that meet the global route's margin and fail after extraction, from 75), stage margins timed on each stage's own database, an ECO in two passes with driver sizing for slew, and timing models without the doubled port load. No complete run of this flow has finished: signoff-05's ECO reroute stopped at about 3,000 router violations in two attempts, and at 152 with hold alone in a third, so the changes are recorded by stage in `runs/` and the open items stand in `signoff/pending`.
+**Release 1.0** is commit c14f918. Its release run, signoff-06, is one
+uninterrupted `make signoff` from a fresh clone of that commit: routed with
+no router violation, filled, streamed to GDS, with the hand-off views, the
+whole sign-off run and the project's own scripts (`runs/signoff-06.rst`,
+`runs/release-1.0.rst`).
+
+**Status: signed off by `signoff`, with one specification target open.**
+On the build of the release run, `signoff run signoff/dorab_lsd.toml
+--release` gives `SIGNOFF PASS dorab_lsd: 28 passed`, and `--record` wrote
+the committed `runs/signoff.csv`: setup +9.3 ps at SS and hold +0.9 ps at
+FF in both modes, no pin over a slew or capacitance limit, DRC, LVS, IR,
+power, clocks, equivalence and the rest. The sign-off run inside that
+`make signoff` itself ended FAIL, only because two pending rows (slew and
+capacitance) no longer had a miss under them; they were removed before the
+record and release runs (`runs/release-1.0.rst`). The specification's
+stage-margin target is not met and stays in `signoff/pending`: eight
+chain-table endpoints meet the global route's margin and fail after
+extraction before the ECO (`scripts/stage_margins.tcl`, which `signoff`
+does not run). The project's other scripts pass on the release run: scan
+shift, four-state reset, SLVT share, floorplan and scan rules, and the RC
+table against OpenRCX on the final block.
+
+After the release, 89ab323 keeps clock nets out of the ECO's slew sizing and
+buffering: in the release run two slew buffers went on clock-gate outputs,
+and the next pass repaired the hold that they cost (signoff-06). A clean
+rebuild of that commit (signoff-07) was still running when this status was
+written; its record follows it.
 
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run signoff-03, the clean rebuild with `make signoff` at
-commit 385ba8c (see `runs/signoff-03.rst`), unless another run is named.
+Figures come from the release run signoff-06 (`make signoff` at commit
+c14f918, see `runs/signoff-06.rst`), unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +0.9 ps after the ECO (0 endpoints failing); -77.3 ps routed and extracted before it; +42.8 ps at global route | signoff-03 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +3.3 ps at FF, +12.1 ps at SS | signoff-03 |
-| slew | Liberty and SDC limits | 1,100 pins over 250 ps at SS (116 at TT, 32 at FF), worst 358.4 ps | signoff-03 |
-| capacitance | Liberty limits | one pin over: 23.21 fF against 23.04 fF at SS | signoff-03 |
-| ring clock | 10 ns, asynchronous | met in both modes | signoff-03 |
-| modes | func and shift | both timed at SS, TT and FF | signoff-03 |
-| port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; sdc and clocks checks pass | signoff-03 |
-| throughput | 850 Mpixel/s | 850.3 Mpixel/s (testbench workload) | signoff-03 |
-| size | about 48,000 cells | 49,036 synthesized (ENTRIES 66, with the compare copies), 50,451 placed with scan, 56,426 after the ECO | signoff-03 |
-| SLVT share | at most 35% of cells | 13.0% of the final netlist | signoff-03 |
-| outline | rectangle, 1.6:1, 54% | die 242.688 x 152.280 um (1.594), core 239.760 x 150.120 um, 53.99% at floorplan | signoff-02 |
-| pins | pixel stream and ring west, segments east | floorplan check passes | signoff-03 |
-| layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | signoff-03 |
-| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% on VDD, 1.36% on VSS (estimate: each SRAM at its Liberty power plus 2 mW) | signoff-03 |
-| RC correlation | placement and global-route R and C within 10% of OpenRCX | table of signoff-03: M7 C +20.8% fails; refitted table: every layer within 4.0%, estimates within 0.3%, on the routed block (the final block's check has not run) | signoff-03, signoff-05 |
-| stage margins | no endpoint that meets the global route's margin fails after extraction | 8 endpoints do (chain-table derate 1.18); 10 on signoff-03 and 75 on route-08 with 1.155 | signoff-05, margin-01 |
-| hand-off views | read back against the block | setup and hold arcs within 0.01 ps; clock-to-output 13.1 ps slow and inputs 4 fF heavy from a doubled port load, fixed in the flow and not yet rerun | views-01 |
-| scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-03 |
-| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-03 |
-| netlist against RTL | proved | proved, every flip-flop under its RTL name | signoff-03 |
-| power | estimate | 52.0 mW at TT on the workload | signoff-03 |
+| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +9.3 ps after the ECO (0 endpoints failing); -57.0 ps routed and extracted before it; +65.9 ps at global route | signoff-06 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +0.9 ps at FF, +6.8 ps at SS, +5.6 ps at TT | signoff-06 |
+| slew | Liberty and SDC limits | no pin over at SS, TT or FF (302 pins over 250 ps before the ECO) | signoff-06 |
+| capacitance | Liberty limits | no pin over | signoff-06 |
+| ring clock | 10 ns, asynchronous | met in both modes | signoff-06 |
+| modes | func and shift | both timed at SS, TT and FF | signoff-06 |
+| port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; sdc and clocks checks pass | signoff-06 |
+| throughput | 850 Mpixel/s | 850.3 Mpixel/s (testbench workload) | signoff-06 |
+| size | about 48,000 cells | 49,036 synthesized (ENTRIES 66, with the compare copies), 50,449 placed with scan, 57,024 after the ECO | signoff-06 |
+| SLVT share | at most 35% of cells | 13.4% of the final netlist | signoff-06 |
+| outline | rectangle, 1.6:1, 54% | die 242.688 x 152.280 um (1.594, 36,956.5 um2), core 239.760 x 150.120 um, 54.80% at placement | signoff-06 |
+| pins | pixel stream and ring west, segments east | floorplan check passes | signoff-06 |
+| layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | signoff-06 |
+| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% (10.1 mV; estimate: each SRAM at its Liberty power plus 2 mW) | signoff-06 |
+| RC correlation | placement and global-route R and C within 10% of OpenRCX | every judged layer (M2 to M7) within 3.5% in C and 0.1% in R, signal and clock estimates within 0.2%, on the final block | signoff-06 |
+| stage margins | no endpoint that meets the global route's margin fails after extraction | 8 endpoints do (chain-table derate 1.18; 10 on signoff-03, 75 on route-08 with 1.155); open | signoff-06, margin-01 |
+| hand-off views | read back against the block | every arc within 0.31 ps and every pin capacitance exact at SS, TT and FF; no abstract shape in the M7 bands | views-02 |
+| scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-06 |
+| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-06 |
+| netlist against RTL | proved | proved, every flip-flop under its RTL name | signoff-06 |
+| power | estimate | 52.0 mW at TT on the workload (39.8 mW of it the SRAMs' estimate) | signoff-06 |
 
 ## Building
 
