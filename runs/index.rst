@@ -358,3 +358,13 @@ is taken with ideal clocks and placement-estimated wires.
      - DRC, LVS and routing pass
      - 57,024
      - 58%
+   * - :doc:`signoff-07`
+     - frozen RTL, commit 89ab323 (clean clone)
+     - three ECO passes, final, views, whole sign-off run
+     - -55.4 routed, +14.0 final
+     - 0 final
+     - +3.9 (FF)
+     - 0
+     - DRC, LVS and routing pass; electrical failed only on obsolete pending rows; stage_margins 6
+     - 57,020
+     - 58%

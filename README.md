@@ -40,9 +40,10 @@ table against OpenRCX on the final block.
 
 After the release, 89ab323 keeps clock nets out of the ECO's slew sizing and
 buffering: in the release run two slew buffers went on clock-gate outputs,
-and the next pass repaired the hold that they cost (signoff-06). A clean
-rebuild of that commit (signoff-07) was still running when this status was
-written; its record follows it.
+and the next pass repaired the hold that they cost (signoff-06). Its clean
+rebuild, signoff-07, passes every group but the two obsolete pending rows
+with setup +14.0 ps and hold +3.9 ps, and its stage margins miss on 6
+endpoints; no record or release run was made on it.
 
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
