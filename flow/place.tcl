@@ -185,7 +185,70 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20 -max_passes 5 -skip_last_gasp
 detailed_placement
-optimize_mirroring
+
+# mirroring
+# Each cell is flipped about its vertical axis where that shortens the
+# half-perimeter wire length of its nets. The stock optimize_mirroring
+# visits the cells in an order taken from a map keyed by object addresses,
+# so two runs of the same inputs came out with one flip-flop mirrored
+# differently (signoff-06 against signoff-07; repeat-01). This pass visits
+# the cells in name order and flips a cell only where the wire length
+# strictly falls, so that the same inputs give the same block. Nets with
+# more than 100 pins (the clock, resets, scan enable) are not counted.
+proc net_hpwl {net} {
+    set box [$net getTermBBox]
+    return [expr {[$box dx] + [$box dy]}]
+}
+proc mirror_cells {block} {
+    array set flip {R0 MY MY R0 MX R180 R180 MX}
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[$inst isCore] && ![$inst isFixed] && [[$inst getMaster] getType] eq "CORE"} {
+            lappend names [$inst getName]
+        }
+    }
+    set before_total 0
+    set mirrored 0
+    set gain 0
+    foreach name [lsort $names] {
+        set inst [$block findInst $name]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+                continue
+            }
+            if {[llength [$net getITerms]] > 100} {
+                continue
+            }
+            dict set nets [$net getName] $net
+        }
+        if {![dict size $nets]} {
+            continue
+        }
+        set orient [$inst getOrient]
+        if {![info exists flip($orient)]} {
+            continue
+        }
+        set before 0
+        foreach net [dict values $nets] {
+            incr before [net_hpwl $net]
+        }
+        $inst setLocationOrient $flip($orient)
+        set after 0
+        foreach net [dict values $nets] {
+            incr after [net_hpwl $net]
+        }
+        if {$after < $before} {
+            incr mirrored
+            incr gain [expr {$before - $after}]
+        } else {
+            $inst setLocationOrient $orient
+        }
+    }
+    puts [format "mirroring: %d of %d cells flipped, %.1f um shorter" $mirrored [llength $names] [microns $gain]]
+}
+mirror_cells [ord::get_db_block]
 
 write_db $flow_dir/4_place.odb
 write_sdc $flow_dir/4_place.sdc
