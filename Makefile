@@ -84,7 +84,7 @@ final: build/flow/6_final.odb
 build/stamps/cts.sha: flow/cts.tcl $(STAGE_COMMON) build/flow/4_place.odb FORCE
 	$(stamp)
 
-build/stamps/groute.sha: flow/groute.tcl $(STAGE_COMMON) build/flow/5_cts.odb FORCE
+build/stamps/groute.sha: flow/groute.tcl flow/margin_classes.tcl flow/margins.tcl $(STAGE_COMMON) build/flow/5_cts.odb FORCE
 	$(stamp)
 
 build/stamps/route.sha: flow/route.tcl $(STAGE_COMMON) build/flow/6_groute.odb FORCE
@@ -168,6 +168,14 @@ PIN_RUN ?=
 .PHONY: pin-table
 pin-table:
 	$(PYTHON_EXE) scripts/pin_table.py --run "$(PIN_RUN)" build/flow/6_final.def doc/pins.rst
+
+# global-route class derates fitted to the routed block of the run in FIT_DIR
+FIT_DIR ?= build/flow
+FIT_RUN ?=
+
+.PHONY: fit-margins
+fit-margins:
+	FIT_DIR=$(FIT_DIR) FIT_RUN="$(FIT_RUN)" $(OPENROAD) $(FIT_DIR)/fit_margins.log scripts/fit_margins.tcl
 
 # hand-off views read back against the block of the run in CHECK_FLOW_DIR
 CHECK_FLOW_DIR ?= build/flow

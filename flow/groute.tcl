@@ -79,40 +79,14 @@ estimate_parasitics -global_routing
 set summary [list [timing_summary "global route"]]
 
 # chain-table margin
-# After detailed routing the chain table's nets carry 20 to 36% more
-# capacitance than the global route's estimate for the same length
-# (route-05-loss; on route-08 a 47 um M6 net of the loop has 13.7 fF
-# extracted against 10.5 fF estimated), because its broadcast wires run
-# side by side and couple more than the layer's average; the gated
-# launch clock gains 20 to 30 ps as well. The whole block is within 0.3%
-# of the RC table. Setup repair here therefore sees the cells of the
-# worst path to every chain-table register with a late data derate above
-# the constraints' 5%. The figure is set by scripts/stage_margins.tcl on
-# route-08's block (margin-01): with 1.155, 75 endpoints met the 10 ps
-# margin at global route and failed after extraction; with 1.18, none.
-# The derate is for repair only and is set back to the constraints' value
-# before any report; stage_margins reads it from the line below.
-proc chain_table_cells {} {
-    set cells {}
-    foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            set inst [$pin instance]
-            if {$inst ne "NULL" && ![string match fakeram* [get_property $inst ref_name]]} {
-                dict set cells [get_full_name $inst] $inst
-            }
-        }
-    }
-    return [dict values $cells]
-}
-proc chain_table_margin {late} {
-    global chain_cells
-    if {![info exists chain_cells]} {
-        set chain_cells [chain_table_cells]
-    }
-    set cells $chain_cells
-    set_timing_derate -data -cell_delay -late $late $cells
-    puts [format "chain-table margin: late data derate %.3f on %d cells" $late [llength $cells]]
-}
+# Global route to extraction, the chain table loses up to 150 ps of setup
+# where the rest of the block loses almost nothing (margin-01). Setup
+# repair here therefore sees late derates fitted to a routed block on the
+# table's loop nets and their drivers and on its gated clock subtrees
+# (flow/margins.tcl, written by scripts/fit_margins.tcl). They are set back
+# to the constraints' value before hold repair and before any report.
+source flow/margin_classes.tcl
+source flow/margins.tcl
 
 # repair on global-route parasitics
 # Slews are repaired to 200 ps, 20% inside the constraints' 250 ps, because
@@ -125,15 +99,16 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/6_congestion_repair_design.rpt
 estimate_parasitics -global_routing
-chain_table_margin 1.18
+set margin_classes [set_class_derates]
 repair_timing -setup -setup_margin 10 -repair_tns 100
-chain_table_margin 1.05
+reset_class_derates $margin_classes
 repair_timing -hold -hold_margin 8
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/6_congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 lappend summary [timing_summary "global route, repaired"]
+
 write_global_route_segments $flow_dir/6_groute.segments
 
 # antennas

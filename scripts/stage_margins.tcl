@@ -16,11 +16,13 @@
 #
 # Each stage's margin is the -setup_margin of its setup repair, read from
 # its script (PLACE_MARGIN, CTS_MARGIN or ROUTE_MARGIN in ps replace it).
-# At global route the paths into the chain table's registers are repaired
-# with a late data derate above the constraints' (flow/groute.tcl, chain-
-# table margin); the same derate, read from that script, is set here on the
-# cells of the worst path to every chain-table register before the margin
-# is judged. Losses are taken without it, on the constraints' derates.
+# At global route the chain table is repaired with late derates above the
+# constraints' on its loop nets and gated clock subtrees (flow/groute.tcl,
+# chain-table margin, and flow/margins.tcl); the same derates are set here
+# before the margin is judged. Losses are taken without them, on the
+# constraints' derates. The report also gives the gated-to-free clock
+# arrival gap in the chain table at each stage and the loop nets' wire
+# capacitance after extraction against the global route's estimate.
 #
 # The script reports for each stage the loss (median, 99%, 99.9%, worst)
 # and the count of endpoints that meet the stage's margin there and fail
@@ -127,32 +129,97 @@ if {[info exists ::env(MARGIN_STAGE)] && $::env(MARGIN_STAGE) ne ""} {
     }
     set output [open $scratch/$stage.slacks w]
     set slacks [endpoint_slacks]
-    # the global-route stage's margin on the chain table: the same late
-    # derate as its setup repair, on the cells of the worst path to every
-    # chain-table register
-    set derated {}
-    if {$stage eq "groute"} {
-        # the largest of the script's settings is the one its setup repair
-        # sees; the other sets the derate back
-        set found [regexp -all -inline -line {^chain_table_margin\s+([0-9.]+)\s*$} [script_text flow/groute.tcl]]
-        if {![llength $found]} {
-            error "stage_margins: no chain_table_margin in flow/groute.tcl"
+
+    # chain-table clock arrivals, gated against free
+    # A register is gated when the walk up its clock net through the tree's
+    # buffers meets a clock gate before the clock root.
+    set block [ord::get_db_block]
+    proc clock_source {iterm} {
+        for {set level 0} {$level < 40} {incr level} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} {
+                return free
+            }
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver $candidate
+                }
+            }
+            if {$driver eq ""} {
+                return free
+            }
+            set inst [$driver getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                return gated
+            }
+            set iterm [$inst findITerm A]
+            if {$iterm eq "NULL"} {
+                error "stage_margins: clock walk stops at [$inst getName]"
+            }
         }
-        set late [tcl::mathfunc::max {*}[lmap {- value} $found {set value}]]
-        set cells {}
+        error "stage_margins: clock walk from [[$iterm getInst] getName] is too deep"
+    }
+    set arrivals [dict create gated {} free {}]
+    if {$stage ne "place"} {
+        foreach inst [$block getInsts] {
+            if {![regexp {^u_chain_table[./]} [$inst getName]]} {
+                continue
+            }
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+            if {![string is double -strict $arrival]} {
+                error "stage_margins: arrival '$arrival' at [$inst getName]/CLK is not a number"
+            }
+            dict lappend arrivals [clock_source $clock_pin] $arrival
+        }
+        foreach kind {gated free} {
+            if {![llength [dict get $arrivals $kind]]} {
+                error "stage_margins: no $kind chain-table registers"
+            }
+        }
+    }
+    set channel [open $scratch/$stage.clock w]
+    dict for {kind values} $arrivals {
+        if {[llength $values]} {
+            puts $channel [format "%s %d %.3f" $kind [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        }
+    }
+    close $channel
+
+    # wire capacitance of the nets on the worst data path to every
+    # chain-table register
+    set channel [open $scratch/$stage.nets w]
+    if {$stage in {groute route}} {
+        set scene [sta::find_scene slow]
+        set nets {}
         foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            set start [get_full_name [get_property $path_end startpoint]]
             foreach pin [[$path_end path] pins] {
-                set inst [$pin instance]
-                if {$inst ne "NULL" && ![string match fakeram* [get_property $inst ref_name]]} {
-                    dict set cells [get_full_name $inst] $inst
+                set net [$pin net]
+                if {$net ne "NULL"} {
+                    dict set nets [get_full_name $net] $net
+                }
+                if {[get_full_name $pin] eq $start} {
+                    break
                 }
             }
         }
-        if {![dict size $cells]} {
-            error "stage_margins: no path into the chain table's registers"
+        dict for {name net} $nets {
+            puts $channel [format "%s %.4f" $name [expr {1e15 * [$net wire_capacitance $scene max]}]]
         }
-        set_timing_derate -data -cell_delay -late $late [dict values $cells]
-        puts [format "stage_margins: late data derate %.3f on %d chain-table cells" $late [dict size $cells]]
+    }
+    close $channel
+    # the global-route stage's margin on the chain table: the class
+    # derates of its setup repair
+    set derated {}
+    if {$stage eq "groute"} {
+        source flow/margin_classes.tcl
+        source flow/margins.tcl
+        set_class_derates
         set derated [endpoint_slacks]
     } else {
         set derated $slacks
@@ -197,7 +264,7 @@ set child_threads [expr {max(1, $threads / [llength $stages])}]
 set ::env(NUM_CORES) $child_threads
 set commands {}
 foreach stage $stages {
-    file delete $scratch/$stage.slacks $scratch/$stage.rc
+    file delete $scratch/$stage.slacks $scratch/$stage.rc $scratch/$stage.clock $scratch/$stage.nets
     lappend commands "(MARGIN_STAGE=$stage openroad -exit -no_init -threads $child_threads [info script] > $scratch/$stage.log 2>&1; echo \$? > $scratch/$stage.rc) &"
 }
 exec sh -c "[join $commands { }] wait"
@@ -306,6 +373,61 @@ foreach stage {place cts groute} {
         set result FAIL
     }
 }
+# gated-to-free arrival gap in the chain table
+proc read_fields {file pattern} {
+    if {![file exists $file]} {
+        error "stage_margins: no $file"
+    }
+    set rows {}
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        if {![regexp $pattern $line -> key value]} {
+            error "stage_margins: unparsed line in $file: $line"
+        }
+        dict set rows $key $value
+    }
+    close $channel
+    return $rows
+}
+set gaps {}
+foreach stage {cts groute route} {
+    set rows [read_fields $scratch/$stage.clock {^(gated|free) [0-9]+ (-?[0-9.]+)$}]
+    if {![dict exists $rows gated] || ![dict exists $rows free]} {
+        error "stage_margins: $scratch/$stage.clock lacks gated or free registers"
+    }
+    dict set gaps $stage [expr {[dict get $rows gated] - [dict get $rows free]}]
+}
+out [format "chain-table clock: gated registers arrive %.1f ps after the free ones at the clock tree, %.1f at global route, %.1f after extraction (%+.1f against the clock tree)" \
+    [dict get $gaps cts] [dict get $gaps groute] [dict get $gaps route] [expr {[dict get $gaps route] - [dict get $gaps cts]}]]
+
+# loop nets: extracted against estimated wire capacitance
+set estimated [read_fields $scratch/groute.nets {^(\S+) ([0-9.]+)$}]
+set extracted [read_fields $scratch/route.nets {^(\S+) ([0-9.]+)$}]
+set ratios {}
+set estimated_total 0.0
+set extracted_total 0.0
+dict for {net cap} $estimated {
+    if {$cap < 5.0 || ![dict exists $extracted $net]} {
+        continue
+    }
+    set routed [dict get $extracted $net]
+    lappend ratios [list [expr {$routed / $cap}] $net $cap $routed]
+    set estimated_total [expr {$estimated_total + $cap}]
+    set extracted_total [expr {$extracted_total + $routed}]
+}
+if {![llength $ratios]} {
+    error "stage_margins: no chain-table path net of 5 fF or more at global route is found after routing"
+}
+set ratios [lsort -real -index 0 $ratios]
+set values [lmap entry $ratios {lindex $entry 0}]
+out [format "chain-table path nets of 5 fF or more: %d, extracted wire capacitance %.1f fF against %.1f fF estimated (%+.1f%%); per net median %.3f, 90%% %.3f, worst %.3f" \
+    [llength $ratios] $extracted_total $estimated_total [expr {100.0 * ($extracted_total / $estimated_total - 1.0)}] \
+    [percentile $values 0.5] [percentile $values 0.9] [lindex $values end]]
+foreach entry [lrange [lreverse $ratios] 0 4] {
+    lassign $entry ratio net cap routed
+    out [format "    %.3f  %6.1f fF estimated, %6.1f fF extracted  %s" $ratio $cap $routed $net]
+}
+
 out "stage_margins: $result (target: no endpoint meets the global route's margin and fails after extraction)"
 close $report
 if {$result ne "PASS"} {
