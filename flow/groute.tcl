@@ -80,13 +80,40 @@ set summary [list [timing_summary "global route"]]
 
 # chain-table margin
 # Global route to extraction, the chain table loses up to 150 ps of setup
-# where the rest of the block loses almost nothing (margin-01). Setup
-# repair here therefore sees late derates fitted to a routed block on the
-# table's loop nets and their drivers and on its gated clock subtrees
-# (flow/margins.tcl, written by scripts/fit_margins.tcl). They are set back
-# to the constraints' value before hold repair and before any report.
+# where the rest of the block loses almost nothing. Its loop nets have the
+# estimated length but about 20% more capacitance, because the table's
+# broadcast wires run side by side, and its gated registers arrive about
+# 32 ps later against the free ones than the estimate shows (route-12).
+# Setup repair here therefore sees two margins. The cells of the worst path
+# to every chain-table register get a late data derate of 1.18 (margin-01),
+# and the gated clock subtrees get the late clock derates of
+# flow/margins.tcl, fitted to a routed block by scripts/fit_margins.tcl
+# (fit-01). Both are set back to the constraints' value before hold repair
+# and before any report; stage_margins reads the data derate from the lines
+# below.
 source flow/margin_classes.tcl
 source flow/margins.tcl
+proc chain_table_cells {} {
+    set cells {}
+    foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst ne "NULL" && ![string match fakeram* [get_property $inst ref_name]]} {
+                dict set cells [get_full_name $inst] $inst
+            }
+        }
+    }
+    return [dict values $cells]
+}
+proc chain_table_margin {late} {
+    global chain_cells
+    if {![info exists chain_cells]} {
+        set chain_cells [chain_table_cells]
+    }
+    set cells $chain_cells
+    set_timing_derate -data -cell_delay -late $late $cells
+    puts [format "chain-table margin: late data derate %.3f on %d cells" $late [llength $cells]]
+}
 
 # repair on global-route parasitics
 # Slews are repaired to 200 ps, 20% inside the constraints' 250 ps, because
@@ -99,8 +126,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/6_congestion_repair_design.rpt
 estimate_parasitics -global_routing
+chain_table_margin 1.18
 set margin_classes [set_class_derates]
 repair_timing -setup -setup_margin 10 -repair_tns 100
+chain_table_margin 1.05
 reset_class_derates $margin_classes
 repair_timing -hold -hold_margin 8
 global_route -start_incremental

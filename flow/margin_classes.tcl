@@ -70,43 +70,48 @@ proc gated_clock_subtrees {} {
     return [list $cells $nets]
 }
 
+# Database names keep the escaped brackets of bus bits, which get_cells
+# takes as a pattern and then matches nothing, so objects are looked up by
+# their exact names.
 proc sta_cells {insts} {
-    return [get_cells [lmap inst $insts {$inst getName}]]
+    set found {}
+    foreach inst $insts {
+        set cell [sta::find_instance [$inst getName]]
+        if {$cell eq "NULL" || $cell eq ""} {
+            error "no timing instance for [$inst getName]"
+        }
+        lappend found $cell
+    }
+    return $found
 }
 
 proc sta_nets {nets} {
-    return [get_nets [lmap net $nets {$net getName}]]
+    set found {}
+    foreach net $nets {
+        set timing_net [sta::find_net [$net getName]]
+        if {$timing_net eq "NULL" || $timing_net eq ""} {
+            error "no timing net for [$net getName]"
+        }
+        lappend found $timing_net
+    }
+    return $found
 }
 
 # class derates
-# The late derates of flow/margins.tcl on the loop nets and their drivers
-# and on the gated clock subtrees, for setup repair and its judgement only.
+# The late clock derates of flow/margins.tcl on the gated clock subtrees,
+# for setup repair and its judgement only.
 proc set_class_derates {} {
     global class_margin
-    set loop [loop_nets]
-    set drivers {}
-    foreach net $loop {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
-            }
-        }
-    }
     lassign [gated_clock_subtrees] clock_cells clock_nets
-    set_timing_derate -data -cell_delay -late $class_margin(loop_cell) [sta_cells [dict values $drivers]]
-    set_timing_derate -data -net_delay -late $class_margin(loop_net) [sta_nets $loop]
     set_timing_derate -clock -cell_delay -late $class_margin(clock_cell) [sta_cells $clock_cells]
     set_timing_derate -clock -net_delay -late $class_margin(clock_net) [sta_nets $clock_nets]
-    puts [format "class derates: loop nets %d (net %.3f, %d drivers %.3f), gated clock %d cells %.3f, %d nets %.3f" \
-        [llength $loop] $class_margin(loop_net) [dict size $drivers] $class_margin(loop_cell) \
+    puts [format "class derates: gated clock %d cells %.3f, %d nets %.3f" \
         [llength $clock_cells] $class_margin(clock_cell) [llength $clock_nets] $class_margin(clock_net)]
-    return [list [dict values $drivers] $loop $clock_cells $clock_nets]
+    return [list $clock_cells $clock_nets]
 }
 
 proc reset_class_derates {classes} {
-    lassign $classes drivers loop clock_cells clock_nets
-    set_timing_derate -data -cell_delay -late 1.05 [sta_cells $drivers]
-    set_timing_derate -data -net_delay -late 1.05 [sta_nets $loop]
+    lassign $classes clock_cells clock_nets
     set_timing_derate -clock -cell_delay -late 1.05 [sta_cells $clock_cells]
     set_timing_derate -clock -net_delay -late 1.05 [sta_nets $clock_nets]
 }

@@ -3,7 +3,5 @@
 # loop_net     771 members, delay ratio median 1.410, 90% 1.888, worst 18.288; late derate 1.982
 # clock_cell   960 members, delay ratio median 1.057, 90% 1.178, worst 1.335; late derate 1.237
 # clock_net   4915 members, delay ratio median 1.185, 90% 1.582, worst 3.255; late derate 1.661
-set class_margin(loop_cell) 1.230
-set class_margin(loop_net) 1.982
 set class_margin(clock_cell) 1.237
 set class_margin(clock_net) 1.661

@@ -16,10 +16,11 @@
 #
 # Each stage's margin is the -setup_margin of its setup repair, read from
 # its script (PLACE_MARGIN, CTS_MARGIN or ROUTE_MARGIN in ps replace it).
-# At global route the chain table is repaired with late derates above the
-# constraints' on its loop nets and gated clock subtrees (flow/groute.tcl,
-# chain-table margin, and flow/margins.tcl); the same derates are set here
-# before the margin is judged. Losses are taken without them, on the
+# At global route the chain table is repaired with a late data derate above
+# the constraints' on the cells of the worst path to every chain-table
+# register, and late clock derates on its gated clock subtrees
+# (flow/groute.tcl, chain-table margin, and flow/margins.tcl); the same
+# derates are set here before the margin is judged. Losses are taken without them, on the
 # constraints' derates. The report also gives the gated-to-free clock
 # arrival gap in the chain table at each stage and the loop nets' wire
 # capacitance after extraction against the global route's estimate.
@@ -217,6 +218,27 @@ if {[info exists ::env(MARGIN_STAGE)] && $::env(MARGIN_STAGE) ne ""} {
     # derates of its setup repair
     set derated {}
     if {$stage eq "groute"} {
+        # the largest of the script's settings is the one its setup repair
+        # sees; the other sets the derate back
+        set found [regexp -all -inline -line {^chain_table_margin\s+([0-9.]+)\s*$} [script_text flow/groute.tcl]]
+        if {![llength $found]} {
+            error "stage_margins: no chain_table_margin in flow/groute.tcl"
+        }
+        set late [tcl::mathfunc::max {*}[lmap {- value} $found {set value}]]
+        set cells {}
+        foreach path_end [find_timing_paths -to [get_pins u_chain_table.*/D] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst ne "NULL" && ![string match fakeram* [get_property $inst ref_name]]} {
+                    dict set cells [get_full_name $inst] $inst
+                }
+            }
+        }
+        if {![dict size $cells]} {
+            error "stage_margins: no path into the chain table's registers"
+        }
+        set_timing_derate -data -cell_delay -late $late [dict values $cells]
+        puts [format "stage_margins: late data derate %.3f on %d chain-table cells" $late [dict size $cells]]
         source flow/margin_classes.tcl
         source flow/margins.tcl
         set_class_derates
