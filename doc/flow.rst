@@ -163,6 +163,15 @@ the floorplan and placed databases to the floorplan and scan rules, and
 tables of the technology set-up in ``doc/tech``. ``NUM_CORES`` sets the
 threads of every OpenROAD session (4 unless given).
 
+The same inputs at the same thread count give the same block through
+global route: the same DEF, the same saved global routes and the same
+reported figures (repeat-01). The placement stage mirrors cells in its own
+pass, in name order, because ``optimize_mirroring`` visits cells in an
+order taken from object addresses and flipped a different cell on each
+run. The global-route databases of two such runs still differ in one freed
+object slot, whose source was not found. Detailed routing has not been run
+twice on the same database.
+
 A block that takes the flow sets these entries. The stage scripts name the
 top module and its constraint files directly, so those names change as well.
 
@@ -207,7 +216,8 @@ stage       parasitics                 setup margin             hold margin
 place       placement estimate         20 ps                    not repaired
 cts         placement estimate         20 ps                    5 ps
 groute      global route               10 ps, chain-table       8 ps
-                                       derate 1.18
+                                       derate 1.18, gated
+                                       clock derates
 eco         OpenRCX extraction         0 ps (swap)              5 ps
 ==========  =========================  =======================  =============
 
@@ -223,13 +233,27 @@ limit after extraction without the margin and 214 with it (route-08).
 Chain-table margin. During setup repair at global route, and only there,
 the cells of the worst path to every chain-table register see a late data
 derate of 1.18 instead of the constraints' 1.05. Their loop nets have the
-estimated length after routing but 20 to 36% more capacitance, because the
+estimated length after routing but about 20% more capacitance, because the
 table's broadcast wires run side by side and couple more than the layer's
-average, and the gated launch clock gains 20 to 30 ps (margin-01). The
-derate is the smallest tried at which no endpoint of route-08's block that
-met the margin at global route failed after extraction (1.155 left 75). It
-is set back to the constraints' value before hold repair and before any
-report.
+average (route-12: 701 nets, +20.8%). The derate is the smallest tried at
+which no endpoint of route-08's block that met the margin at global route
+failed after extraction (1.155 left 75, margin-01).
+
+The data derate cannot see the launch clock. After extraction the table's
+gated registers arrive 46.3 ps after the free ones, where the tree stage
+and the global route both estimate 14 ps (route-12). The chain table's
+clock gates and the buffers below them therefore see late clock derates
+during the same repair, 1.237 on the cells and 1.661 on the nets, from
+``flow/margins.tcl``. ``make fit-margins FIT_DIR=... FIT_RUN=...``
+(``scripts/fit_margins.tcl``) writes that file from a routed block: each
+derate is 1.05 times the 90th percentile of the ratio of extracted to
+estimated delay over the class (fit-01, on route-12). Both margins are set
+back to the constraints' values before hold repair and before any report.
+
+A double-spacing rule on the loop nets and the gated clock nets, set after
+repair with a new global route, was tried twice and did not converge
+(route-10 on M2 to M7, route-11 on M4 to M7), so every net keeps the
+default rule.
 
 Stage margins
 -------------
@@ -254,9 +278,8 @@ global route, 10 ps    -0.7 ps   102.2 ps  115.5 ps  131.6 ps  75 (derate 1.155)
 The placement's worst loss is the scan input of a ``ring_clk`` register with
 more than 5 ns of slack at both stages.
 
-On the release run, with the 1.18 derate, the target is missed by 8
-endpoints, all in the chain table (signoff-06; signoff-05, whose stages to
-routing it repeats, gave the same):
+On the release run, with the 1.18 derate alone, the target is missed by 8
+endpoints, all in the chain table (signoff-06):
 
 =====================  ========  ========  ========  ========  ===================
 signoff-06             median    99%       99.9%     worst     meet, then fail
@@ -266,13 +289,22 @@ clock tree, 20 ps      1.3 ps    101.7 ps  128.7 ps  171.0 ps  344
 global route, 10 ps    -0.7 ps   112.7 ps  132.4 ps  152.0 ps  8 (derate 1.18)
 =====================  ========  ========  ========  ========  ===================
 
-The 8 meet the margin with 10.4 to 29.3 ps in the derated view and fail by
-2.6 to 23.0 ps after extraction. Scaled from their derated paths, a derate
-of about 1.22 would put all 8 below the margin in this block's view; it was
-not tried in a run, because the loss comes from the chain table's coupling
-and its gated launch clock, and the aim is to narrow it there before the
-margin is widened. The stage margins target stays open
-(``signoff/pending``).
+The script also reports the chain table's gated-to-free arrival gap at the
+clock tree, at global route and after extraction, and the wire
+capacitance of the nets on the table's worst paths after extraction
+against the global route's estimate. On route-12, with the stage's present
+margins applied to its global-route view:
+
+=====================  ========  ========  ========  ========  ===================
+route-12               median    99%       99.9%     worst     meet, then fail
+=====================  ========  ========  ========  ========  ===================
+global route, 10 ps    -0.9 ps   112.9 ps  128.8 ps  145.9 ps  9 (derate 1.18)
+same, clock derates    -0.9 ps   112.9 ps  128.8 ps  145.9 ps  0 (fit-01)
+=====================  ========  ========  ========  ========  ===================
+
+The clock derates were fitted on this block, and the block was repaired
+without them. The target stays open (``signoff/pending``) until a block
+repaired with them is routed and judged.
 
 RC table
 --------

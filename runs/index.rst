@@ -368,3 +368,53 @@ is taken with ideal clocks and placement-estimated wires.
      - DRC, LVS and routing pass; electrical failed only on obsolete pending rows; stage_margins 6
      - 57,020
      - 58%
+   * - :doc:`repeat-01`
+     - frozen RTL, commits b648f1b and dc4c744 (clean clones)
+     - two builds side by side through global route; placement differed until the mirroring pass, then the same DEF and routes
+     - +49.0 global route, repaired
+     - 0
+     - +7.9 (FF, global route)
+     - 0
+     - not run
+     - not recorded
+     - 55%
+   * - :doc:`route-10`
+     - frozen RTL, commit dc4c744 with a spacing step
+     - global route again after a double-spacing rule on 1,848 loop and gated clock nets; stopped, not converging
+     - +49.0 before the rule
+     - 0
+     - +7.9 (FF)
+     - not cleared, 116 rules disabled
+     - not run
+     - not recorded
+     - 55%
+   * - :doc:`route-11`
+     - frozen RTL, commit dc4c744 with a spacing step on M4 to M7
+     - global route again after the rule on 1,296 nets; stopped, not converging
+     - +49.0 before the rule
+     - 0
+     - +7.9 (FF)
+     - not cleared
+     - not run
+     - not recorded
+     - 55%
+   * - :doc:`route-12`
+     - frozen RTL, commit dc4c744 (repeat-01's build B)
+     - detailed route and extraction; stage margins 9 endpoints
+     - -78.2
+     - -6,017.5
+     - -29.3 (FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - 55%
+   * - :doc:`fit-01`
+     - frozen RTL, route-12's block
+     - gated clock derates fitted; stage margins 0 on the fitted block
+     - -78.2 routed
+     - -6,017.5
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - 55%
