@@ -114,15 +114,21 @@ build/flow/6_final.odb: build/stamps/final.sha
 	$(OPENROAD) build/flow/6_final.log flow/final.tcl
 
 # hand-off views
-VIEWS = $(addprefix build/flow/views/dorab_lsd,.lef .v .spef .gds .func.sdc .shift.sdc _slow.lib _fast.lib _typical.lib)
+VIEWS = $(addprefix build/flow/views/dorab_lsd,.lef .v .spef .gds .func.sdc .shift.sdc \
+	_slow.lib _fast.lib _typical.lib _slow_min.lib _fast_min.lib _typical_min.lib)
 
 views: $(VIEWS)
 
-build/stamps/views.sha: flow/views.tcl $(STAGE_COMMON) constraints/dorab_lsd.shift.sdc build/flow/6_final.odb FORCE
+# The SDC views take their reference pins from the sign-off helper, so a
+# change of the helper writes them again.
+build/stamps/views.sha: flow/views.tcl $(STAGE_COMMON) constraints/dorab_lsd.shift.sdc /opt/signoff/sdc.tcl \
+		build/flow/6_final.odb FORCE
 	$(stamp)
 
 $(VIEWS) &: build/stamps/views.sha
 	$(OPENROAD) build/flow/views.log flow/views.tcl
+	VIEW_MODE=func $(OPENROAD) build/flow/views_func.log flow/views.tcl
+	VIEW_MODE=shift $(OPENROAD) build/flow/views_shift.log flow/views.tcl
 	VIEW_CORNER=slow $(OPENROAD) build/flow/views_slow.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) build/flow/views_fast.log flow/views.tcl
 	VIEW_CORNER=typical $(OPENROAD) build/flow/views_typical.log flow/views.tcl

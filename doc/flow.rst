@@ -20,7 +20,7 @@ groute      groute.tcl          ``6_groute.odb``        global route, repair on 
 route       route.tcl           ``6_route.odb``         detailed route, band check, extraction
 eco         eco.tcl             ``6_eco.odb``           VT swap, sizing, hold repair, reroute
 final       final.tcl           ``6_final.odb``         fill, router check, netlist, SPEF, GDS
-views       views.tcl           ``views/``              abstract, timing models, hand-off copies
+views       views.tcl           ``views/``              abstract, timing and hold models, SDC, copies
 ==========  ==================  ======================  ==================================================
 
 Technology set-up

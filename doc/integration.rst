@@ -3,18 +3,12 @@ Integration notes
 
 Dorab-LSD is delivered to the SoC as one hard macro, ``dorab_lsd``, with a
 die of 242.688 x 152.280 um. ``make views`` writes its GDS, the LEF
-abstract, Liberty views at the slow, typical and fast corners, the final
-netlist, SPEF and the SDC of each mode. Figures on this page come from run
-signoff-06, the clean ``make signoff`` of commit c14f918 that is release
-1.0, unless another run is named. Every check of the sign-off run passes on
-it; the block is not signed off only because the specification's stage
-margins are open (see the README and release-1.0).
-
-The Liberty views model the functional mode with ``scan_en`` held at 0. They
-carry no on-chip variation of their own, so the SoC's derates apply to their
-arcs as to any cell's. They are written without a driving cell on the clock
-ports and hold the block's clock insertion delay as minimum and maximum
-clock-tree paths.
+abstract, two Liberty views at each of the slow, typical and fast corners,
+the final netlist, SPEF and the SDC of each mode. Figures on this page come
+from run signoff-06, the clean ``make signoff`` of commit c14f918 that is
+release 1.0, unless another run is named. Every check of the sign-off run
+passes on it; the block is not signed off only because the specification's
+stage margins are open (see the README and release-1.0).
 
 The SRAMs have timing views at TT only, which the block's SDC derates by 10%
 at SS and FF. No port arc passes through an SRAM, so the block's own Liberty
@@ -141,26 +135,86 @@ block pin to its own capturing register, setup included, and its minimum of
 In the shift mode every port but the resets has 4,000 ps, 40% of the 10 ns
 period, in both directions. Inside the block the budgets were timed with
 every input driven by a ``BUFx2_ASAP7_75t_L`` and every output loaded with
-4 fF. The Liberty views give each port's setup, hold and clock-to-output
-arcs from the clock pin, so the SoC can time its side against those arcs
-directly. Read back against the block at each corner, the views of
-signoff-06 give every setup and hold arc within 0.01 ps, every
-clock-to-output arc within 0.31 ps and every input pin capacitance exactly
-(views-02). Each output has one clock-to-output table, written from its
-longest path, so a hold check through the model at an output is
-optimistic: at SS the shortest path to ``s_axis_pix_tready`` is 287.8 ps
-shorter than the model's arc. Hold at the outputs rests on the block's own
-port budgets, which sign-off checks. The views of signoff-03 counted the
-4 fF port load twice (views-01); the flow has written them without it since
-810796f. The SDC files find the reference register with a helper of the
-sign-off tool (``/opt/signoff/sdc.tcl``), so a timer without that helper
-reads them only once the two ``at_mean_arrival`` lines are replaced by the
-clock and reference pin that the helper returns.
+4 fF.
 
 Every input lands on a register at the pin, except ``m_axis_seg_tready`` and
 ``ring_out_ready``. These two drive the load enables of the block's output
 registers directly, and that path is timed against their budgets in the
 table. All outputs come from registers.
+
+Timing views
+------------
+
+The SDC of a mode times the block itself, from its netlist and SPEF,
+against the port budgets above. The Liberty views stand for the block as
+one cell when the SoC is timed around it. Each corner has two of them,
+because a Liberty arc holds one delay. ``dorab_lsd_CORNER.lib`` takes each
+clock-to-output arc from the longest path to that output, and the hold view
+``dorab_lsd_CORNER_min.lib`` takes it from the shortest. The two files are
+otherwise the same, and ``CORNER`` is ``slow``, ``typical`` or ``fast``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 26 34
+
+   * - check
+     - timed at
+     - view
+   * - setup and hold at the block's ports
+     - block level, with ``dorab_lsd.v`` and ``dorab_lsd.spef``
+     - ``dorab_lsd.func.sdc`` or ``dorab_lsd.shift.sdc``
+   * - setup at SoC registers that the block's outputs reach, and setup at
+       the block's inputs
+     - top level, the block as a cell
+     - ``dorab_lsd_CORNER.lib``, read for max analysis
+   * - hold at SoC registers that the block's outputs reach, and hold at
+       the block's inputs
+     - top level, the block as a cell
+     - ``dorab_lsd_CORNER_min.lib``, read for min analysis
+
+In OpenSTA each corner reads the pair as follows::
+
+  read_liberty -corner slow -max dorab_lsd_slow.lib
+  read_liberty -corner slow -min dorab_lsd_slow_min.lib
+
+A Liberty view read alone serves both analyses with its longest paths, and
+a hold check at an output is then optimistic. At SS the shortest path to
+``s_axis_pix_tready`` is 287.8 ps shorter than the longest (views-02). The
+shortest paths are in a file of their own because OpenSTA gives a second
+clock-to-output group between the same two pins the delays of the first,
+with or without ``min_delay_flag``, and so never times the shorter one
+(views-03).
+
+The Liberty views model the functional mode with ``scan_en`` held at 0. They
+carry no on-chip variation of their own, so the SoC's derates apply to their
+arcs as to any cell's. They are written without a driving cell on the clock
+ports and hold the block's clock insertion delay as minimum and maximum
+clock-tree paths. The setup and hold arcs of each input are the worst over
+its paths and are the same in both views, as are the output transitions.
+Read back against the block at each corner, the views of signoff-06 give
+every setup and hold arc within 0.01 ps, every clock-to-output arc within
+0.31 ps and every input pin capacitance exactly (views-02). The views of
+signoff-03 counted the 4 fF port load twice (views-01), and the flow has
+written them without it since 810796f. The hold views were added after
+release 1.0 and have been read back on a scratch block only (views-03).
+
+The port budgets count from the clock arrival at a reference register of
+each clock, the one nearest the mean arrival over that clock's registers.
+The constraints in ``constraints/`` find that register with a helper of the
+sign-off tool (``/opt/signoff/sdc.tcl``), which an SoC's timer does not
+have. ``make views`` therefore finds it on the final block with its SPEF and
+all three corners loaded, and writes each mode's SDC with the register's
+clock pin as the ``-reference_pin`` of every port delay. Each written file
+names ``flow/views.tcl`` as its generator in its first line, and it sets the
+clocks propagated, as the helper does when it measures them. The written
+files must be read with the block's netlist and SPEF, because their
+reference pins lie inside the block.
+
+Sign-off times each corner in a session of its own, in which the helper can
+choose another register near the same mean. The budgets of the written
+files can therefore count from an edge a few picoseconds away from the one
+that sign-off used at a corner, and ``make check-views`` reports the offset
+of each reference register from the mean at every corner.
 
 Programming
 -----------

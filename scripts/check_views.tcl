@@ -10,6 +10,7 @@ if {[info exists ::env(CHECK_WORK_DIR)] && $::env(CHECK_WORK_DIR) ne ""} {
 }
 set design dorab_lsd
 set corners {slow typical fast}
+set modes {func shift}
 set script [file normalize [info script]]
 
 proc read_text {path} {
@@ -40,10 +41,14 @@ proc femtofarads {farads} {
 # Each session writes its findings to a file of its own, closed by a line
 # "end". The main session reads nothing else from it.
 if {[info exists ::env(CHECK_SESSION)]} {
-    lassign $::env(CHECK_SESSION) session corner
+    lassign $::env(CHECK_SESSION) session corner mode
     source $tech_dir/files.tcl
-    suppress_message STA 1212
-    set out [open $work_dir/${session}_$corner.txt w]
+    if {$session eq "written"} {
+        suppress_msg 1212
+    } else {
+        suppress_message STA 1212
+    }
+    set out [open $work_dir/[join [concat $session $mode $corner] _].txt w]
 
     proc keep {key value} {
         global arcs
@@ -60,7 +65,120 @@ if {[info exists ::env(CHECK_SESSION)]} {
     }
     set arcs {}
 
-    if {$session eq "block"} {
+    # port slacks
+    # The worst setup and hold slack of the paths that start or end at each
+    # port, for each corner and transition at the port.
+    proc port_slacks {out skipped corners} {
+        foreach port [concat [all_inputs] [all_outputs]] {
+            set name [get_full_name $port]
+            if {$name in $skipped} {
+                continue
+            }
+            set direction [get_property $port direction]
+            set end [expr {$direction eq "input" ? "from" : "to"}]
+            foreach corner $corners {
+                set scenes [expr {[llength $corners] > 1 ? [list -scenes $corner] : {}}]
+                foreach rf {rise fall} {
+                    set worst {max INF min INF}
+                    foreach path_end [find_timing_paths -${rf}_$end $port {*}$scenes -path_delay min_max \
+                            -group_path_count 1 -endpoint_path_count 1] {
+                        set side [$path_end min_max]
+                        set slack [picoseconds [$path_end slack]]
+                        if {[dict get $worst $side] eq "INF" || $slack < [dict get $worst $side]} {
+                            dict set worst $side $slack
+                        }
+                    }
+                    foreach side {max min} {
+                        puts $out "slack $name $direction $side $rf $corner [dict get $worst $side]"
+                    }
+                }
+            }
+        }
+    }
+
+    proc clock_sources {} {
+        set sources {}
+        foreach clock [all_clocks] {
+            foreach source [$clock sources] {
+                lappend sources [get_full_name $source]
+            }
+        }
+        return $sources
+    }
+
+    if {$session eq "constraints"} {
+        # The original constraints with the helper, on the final database
+        # with every corner loaded, as flow/views.tcl resolves them.
+        read_db $flow_dir/6_final.odb
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [concat $libs($corner) $macro_libs] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach corner $corners {
+            read_spef -corner $corner $flow_dir/6_final.spef
+        }
+        set ::clock_tree_built 1
+        read_sdc constraints/$design.$mode.sdc
+        set_propagated_clock [all_clocks]
+
+        # reference registers
+        # The clock arrival at the chosen pin, midway between early and
+        # late, against the mean of the clock's registers at each corner.
+        foreach clock [all_clocks] {
+            set clock_name [get_name $clock]
+            set pin [lindex [at_mean_arrival $clock_name] end]
+            puts $out "reference $clock_name [get_full_name $pin]"
+            set arrivals {}
+            foreach side {min max} {
+                set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene tag_clock]
+                            && $tag_clock eq $clock_name} {
+                        dict lappend arrivals $scene [expr {[$path arrival] - [$clock time rise]}]
+                    }
+                }
+                $paths finish
+            }
+            foreach corner $corners {
+                if {![dict exists $arrivals $corner]} {
+                    error "no clock arrival at [get_full_name $pin] at $corner"
+                }
+                set values [dict get $arrivals $corner]
+                set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+                set offset [expr {[sta::time_sta_ui $middle] - [mean_clock_arrival $clock_name $corner]}]
+                puts $out "offset $clock_name $corner [format %.3f $offset]"
+            }
+        }
+
+        set skipped [clock_sources]
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                lappend skipped [$bterm getName]
+            }
+        }
+        port_slacks $out $skipped $corners
+    } elseif {$session eq "written"} {
+        # A plain OpenSTA session on the delivered netlist and SPEF. The
+        # helper must not be there, so that the file is read as a timer
+        # without it reads it.
+        if {[llength [info commands *mean_arrival]] || [namespace exists ::clock_arrival]} {
+            error "the sign-off helper is loaded in the plain session"
+        }
+        foreach lib [concat $libs($corner) $macro_libs] {
+            read_liberty $lib
+        }
+        read_verilog $view_dir/$design.v
+        link_design $design
+        read_spef $view_dir/$design.spef
+        read_sdc $view_dir/$design.$mode.sdc
+        if {[llength [info commands *mean_arrival]] || [namespace exists ::clock_arrival]} {
+            error "$view_dir/$design.$mode.sdc loads the sign-off helper"
+        }
+        port_slacks $out [clock_sources] [list $corner]
+    } elseif {$session eq "block"} {
         read_db $flow_dir/6_final.odb
         foreach lib [concat $libs($corner) $macro_libs] {
             read_liberty $lib
@@ -181,7 +299,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
                         if {[$path_end min_max] eq "max"} {
                             keep "clock_to_output $key" $delay
                         } else {
-                            keep_least "shortest_to_output $key" $delay
+                            keep_least "clock_to_output_min $key" $delay
                         }
                     }
                 }
@@ -196,7 +314,8 @@ if {[info exists ::env(CHECK_SESSION)]} {
             read_lef $lef
         }
         read_lef $view_dir/$design.lef
-        read_liberty $view_dir/${design}_$corner.lib
+        read_liberty -max $view_dir/${design}_$corner.lib
+        read_liberty -min $view_dir/${design}_${corner}_min.lib
 
         # abstract
         set master [[ord::get_db] findMaster $design]
@@ -237,31 +356,35 @@ if {[info exists ::env(CHECK_SESSION)]} {
         }
 
         # liberty
-        set cells [get_lib_cells -quiet */$design]
-        if {[llength $cells] != 1} {
-            error "[llength $cells] cells $design in the libraries read"
-        }
-        set ports [[lindex $cells 0] liberty_port_iterator]
-        while {[$ports has_next]} {
-            set port [$ports next]
-            set members [list $port]
-            if {[$port is_bus]} {
-                set members {}
-                set bits [$port member_iterator]
-                while {[$bits has_next]} {
-                    lappend members [$bits next]
-                }
-                $bits finish
+        # The hold view is read for min analysis, so every min delay below
+        # comes from it.
+        foreach {library kind} [list ${design}_$corner lib_pin ${design}_${corner}_min hold_pin] {
+            set cells [get_lib_cells -quiet $library/$design]
+            if {[llength $cells] != 1} {
+                error "[llength $cells] cells $design in the library $library"
             }
-            foreach member $members {
-                set type [expr {[$member is_pwr_gnd] ? "supply" : "signal"}]
-                puts $out "lib_pin [$member name] [get_property $member direction] $type"
-                if {$type eq "signal"} {
-                    puts $out "capacitance [$member name] [femtofarads [$member capacitance [sta::cmd_scene] max]]"
+            set ports [[lindex $cells 0] liberty_port_iterator]
+            while {[$ports has_next]} {
+                set port [$ports next]
+                set members [list $port]
+                if {[$port is_bus]} {
+                    set members {}
+                    set bits [$port member_iterator]
+                    while {[$bits has_next]} {
+                        lappend members [$bits next]
+                    }
+                    $bits finish
+                }
+                foreach member $members {
+                    set type [expr {[$member is_pwr_gnd] ? "supply" : "signal"}]
+                    puts $out "$kind [$member name] [get_property $member direction] $type"
+                    if {$type eq "signal" && $kind eq "lib_pin"} {
+                        puts $out "capacitance [$member name] [femtofarads [$member capacitance [sta::cmd_scene] max]]"
+                    }
                 }
             }
+            $ports finish
         }
-        $ports finish
 
         # wrapper
         # One instance of the model, every signal pin on a top port of the
@@ -315,7 +438,12 @@ if {[info exists ::env(CHECK_SESSION)]} {
                     switch -- $role {
                         setup {keep "setup $name $from $from_rf $to_rf" $value}
                         hold {keep "hold $name $from $from_rf $to_rf" $value}
-                        "Reg Clk to Q" {keep "clock_to_output $name $from $from_rf $to_rf" $value}
+                        "Reg Clk to Q" {
+                            keep "clock_to_output $name $from $from_rf $to_rf" \
+                                [picoseconds [$edge arc_delay $arc [sta::cmd_scene] max]]
+                            keep_least "clock_to_output_min $name $from $from_rf $to_rf" \
+                                [picoseconds [$edge arc_delay $arc [sta::cmd_scene] min]]
+                        }
                         combinational {keep "combinational $from $name $from_rf $to_rf" $value}
                         default {puts $out "lib_arc_role $name $from [string map {{ } _} $role]"}
                     }
@@ -364,7 +492,8 @@ proc finish {} {
 
 # findings of one session
 proc read_findings {path} {
-    set found [dict create complete 0 ports {} arcs {} capacitances {} bands {} lef_pins {} shapes {} lib_pins {}]
+    set found [dict create complete 0 ports {} arcs {} capacitances {} bands {} lef_pins {} shapes {} lib_pins {} \
+        hold_pins {} slacks {} references {} offsets {}]
     if {![file isfile $path] || [file size $path] == 0} {
         fail "$path was not written"
         return $found
@@ -388,16 +517,23 @@ proc read_findings {path} {
             dict set found size [list $width $height]
         } elseif {[regexp "^band $integer $integer $integer $integer\$" $line -> x0 y0 x1 y1]} {
             dict lappend found bands [list $x0 $y0 $x1 $y1]
-        } elseif {[regexp {^(port|lef_pin|lib_pin) (\S+) (\S+) (\S+)$} $line -> kind name direction type]} {
-            set group [dict get {port ports lef_pin lef_pins lib_pin lib_pins} $kind]
+        } elseif {[regexp {^(port|lef_pin|lib_pin|hold_pin) (\S+) (\S+) (\S+)$} $line -> kind name direction type]} {
+            set group [dict get {port ports lef_pin lef_pins lib_pin lib_pins hold_pin hold_pins} $kind]
             dict set found $group $name [list $direction $type]
         } elseif {[regexp "^lef_shape (\\S+) (\\S+)(?: $integer $integer $integer $integer)?\$" $line -> name layer x0 y0 x1 y1]} {
             dict lappend found shapes [list $name $layer $x0 $y0 $x1 $y1]
-        } elseif {[regexp "^arc (setup|hold|clock_to_output|shortest_to_output|combinational) (\\S+) (\\S+) (rise|fall) (rise|fall) $number\$" \
+        } elseif {[regexp "^arc (setup|hold|clock_to_output|clock_to_output_min|combinational) (\\S+) (\\S+) (rise|fall) (rise|fall) $number\$" \
                 $line -> type name other from_rf to_rf value]} {
             dict set found arcs [list $type $name $other $from_rf $to_rf] $value
         } elseif {[regexp "^capacitance (\\S+) $number\$" $line -> name value]} {
             dict set found capacitances $name $value
+        } elseif {[regexp "^slack (\\S+) (input|output) (max|min) (rise|fall) (\\w+) ($number|INF)\$" \
+                $line -> name direction side rf corner value]} {
+            dict set found slacks $corner [list $name $direction $side $rf] $value
+        } elseif {[regexp {^reference (\S+) (\S+)$} $line -> clock pin]} {
+            dict set found references $clock $pin
+        } elseif {[regexp "^offset (\\S+) (\\w+) $number\$" $line -> clock corner value]} {
+            dict set found offsets $clock $corner $value
         } elseif {[regexp {^lef_via (\S+)$} $line -> name]} {
             fail "$path: $name has a via in the abstract, which this check does not read"
         } elseif {[regexp {^lib_arc_role (\S+) (\S+) (\S+)$} $line -> name from role]} {
@@ -421,8 +557,10 @@ proc read_findings {path} {
 # picosecond, while a wrong corner, a derate, a driving cell or a load
 # counted twice moves an arc by 5 ps or more. Pin capacitances are the port
 # net's own in both and agree to the model's four decimals, so 0.1 fF is
-# allowed.
-set limits {setup 2.0 hold 2.0 clock_to_output 2.0 combinational 2.0 capacitance 0.1}
+# allowed. The hold view's tables are moved by the difference between the
+# shortest and the longest path at the port, so they are held to the same
+# 2 ps as the longest.
+set limits {setup 2.0 hold 2.0 clock_to_output 2.0 clock_to_output_min 2.0 combinational 2.0 capacitance 0.1}
 set table {}
 proc judge {corner type compared worst} {
     global limits table
@@ -434,10 +572,7 @@ proc judge {corner type compared worst} {
     }
     set line [format "%-8s %-19s %4d %s, largest difference %+7.2f %s at %s (model %.2f, block %.2f)" \
         $corner $type $compared $noun $difference $unit $name $model_value $block_value]
-    if {$type eq "shortest_to_output"} {
-        out "note $line, not judged"
-        set verdict "not judged"
-    } elseif {abs($difference) > [dict get $limits $type]} {
+    if {abs($difference) > [dict get $limits $type]} {
         fail "$line, over [dict get $limits $type] $unit"
         set verdict FAIL
     } else {
@@ -447,12 +582,65 @@ proc judge {corner type compared worst} {
     lappend table [list $corner $type $compared [format "%+.2f %s" $difference $unit] $name $verdict]
 }
 
+# written constraints against the originals
+# Both sessions time the same reference registers on the same parasitics, so
+# port slacks are held to 0.05 ps, the rounding of the two readers. A lost
+# constraint or an ideal clock moves them far more, and a register other
+# than the helper's fails by its name.
+set slack_limit 0.05
+set sdc_table {}
+
+# Lines other than comments, with the helper's lines set aside. A helper
+# line of the original and its written form must name the same variable and
+# clock.
+proc constraint_lines {text kind} {
+    set kept {}
+    set references {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {$kind eq "original" && $line eq "source /opt/signoff/sdc.tcl"} {
+            continue
+        }
+        if {$kind eq "original" && [regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
+            lappend references "$variable $clock"
+            continue
+        }
+        if {$kind eq "written" && $line eq {set_propagated_clock [all_clocks]}} {
+            continue
+        }
+        if {$kind eq "written"
+                && [regexp {^set (\w+) \[list -clock (\w+) -reference_pin \[get_pins \{([^\{\}]+)\}\]\]$} $line -> variable clock pin]} {
+            lappend references "$variable $clock"
+            continue
+        }
+        lappend kept $line
+    }
+    return [list $kept $references]
+}
+
+# warnings of a plain session
+proc session_warnings {log} {
+    set warnings {}
+    foreach line [split [read_text $log] "\n"] {
+        if {[regexp {^(Warning|Error)} $line]} {
+            lappend warnings $line
+        }
+    }
+    return $warnings
+}
+
 try {
     # inputs
-    set inputs [list $flow_dir/6_final.odb $flow_dir/6_final.spef $view_dir/$design.lef $view_dir/$design.func.sdc \
-        $tech_dir/files.tcl $tech_dir/layers.tcl $tech_dir/m7_bands.tcl]
+    set inputs [list $flow_dir/6_final.odb $flow_dir/6_final.spef $view_dir/$design.lef \
+        $view_dir/$design.v $view_dir/$design.spef $tech_dir/files.tcl $tech_dir/layers.tcl $tech_dir/m7_bands.tcl]
+    foreach mode $modes {
+        lappend inputs $view_dir/$design.$mode.sdc constraints/$design.$mode.sdc
+    }
     foreach corner $corners {
-        lappend inputs $view_dir/${design}_$corner.lib
+        lappend inputs $view_dir/${design}_$corner.lib $view_dir/${design}_${corner}_min.lib
     }
     foreach path $inputs {
         if {![file isfile $path] || [file size $path] == 0} {
@@ -481,6 +669,32 @@ try {
             }
             unset ::env(CHECK_SESSION)
             set found($session,$corner) [read_findings $result]
+        }
+    }
+
+    # The original constraints of a mode are timed with the helper on the
+    # final database with every corner loaded, and the written ones in plain
+    # OpenSTA on the delivered netlist and SPEF, one corner at a time.
+    foreach mode $modes {
+        foreach corner [concat {{}} $corners] {
+            set session [expr {$corner eq "" ? "constraints" : "written"}]
+            set name [join [concat $session $mode $corner] _]
+            set result $work_dir/$name.txt
+            set log $work_dir/$name.log
+            file delete $result
+            set ::env(CHECK_SESSION) [list $session $corner $mode]
+            set command [expr {$session eq "written" ? [list sta -no_init -no_splash -exit] : [list openroad -exit -no_init]}]
+            if {[catch {exec {*}$command -threads $threads $script > $log 2>@1}]} {
+                fail "the session $name ended with an error (see $log)"
+            }
+            unset ::env(CHECK_SESSION)
+            set found($name) [read_findings $result]
+            if {$session eq "written"} {
+                set warnings [session_warnings $log]
+                if {[llength $warnings]} {
+                    fail "$mode at $corner: [llength $warnings] warnings or errors in the plain session, first: [lindex $warnings 0]"
+                }
+            }
         }
     }
 
@@ -515,6 +729,10 @@ try {
                 }
             }
         }
+        if {[lsort -stride 2 [dict get $found(model,$corner) hold_pins]] ne [lsort -stride 2 [dict get $found(model,$corner) lib_pins]]} {
+            fail "$corner: the pins of the hold view differ from those of the model"
+            incr missing
+        }
         set supplies {}
         dict for {name values} $block_ports {
             lassign $values direction type
@@ -537,7 +755,7 @@ try {
         if {!$signals || [llength $supplies] < 2} {
             fail "$corner: the block shows $signals signal ports and [llength $supplies] supplies"
         } elseif {!$missing} {
-            pass "$corner: $signals signal ports in the block, the LEF and the Liberty with the same direction; supplies [lsort $supplies]"
+            pass "$corner: $signals signal ports in the block, the LEF, the Liberty and its hold view with the same direction; supplies [lsort $supplies]"
         }
     }
 
@@ -722,40 +940,34 @@ try {
             continue
         }
 
-        # The model holds one table per output arc, written from the longest
-        # path, and a top level reads it for hold as well. The block's shortest
-        # path is set against it and shown, not judged, because the model has
-        # no place for it. Hold at those ports rests on the block's own port
-        # budgets.
-        foreach type {setup hold clock_to_output combinational shortest_to_output} {
+        # The min clock-to-output arcs are the hold view's, read for min
+        # analysis, against the block's shortest paths.
+        foreach type {setup hold clock_to_output clock_to_output_min combinational} {
             set compared 0
             set worst ""
             dict for {key value} $block_arcs {
                 if {[lindex $key 0] ne $type} {
                     continue
                 }
-                set model_key [lreplace $key 0 0 [expr {$type eq "shortest_to_output" ? "clock_to_output" : $type}]]
-                if {![dict exists $model_arcs $model_key]} {
-                    if {$type ne "shortest_to_output"} {
-                        fail "$corner: $key of the block has no arc in the model"
-                    }
+                if {![dict exists $model_arcs $key]} {
+                    fail "$corner: $key of the block has no arc in the model"
                     continue
                 }
                 incr compared
-                set difference [expr {[dict get $model_arcs $model_key] - $value}]
+                set difference [expr {[dict get $model_arcs $key] - $value}]
                 if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} {
-                    set worst [list $difference "[lindex $key 1] [lindex $key 4]" [dict get $model_arcs $model_key] $value]
+                    set worst [list $difference "[lindex $key 1] [lindex $key 4]" [dict get $model_arcs $key] $value]
                 }
             }
-            if {$type ne "shortest_to_output"} {
-                dict for {key value} $model_arcs {
-                    if {[lindex $key 0] eq $type && ![dict exists $block_arcs $key]} {
-                        fail "$corner: $key of the model has no path in the block"
-                    }
+            dict for {key value} $model_arcs {
+                if {[lindex $key 0] eq $type && ![dict exists $block_arcs $key]} {
+                    fail "$corner: $key of the model has no path in the block"
                 }
             }
             if {$compared} {
                 judge $corner $type $compared $worst
+            } elseif {$type in {clock_to_output clock_to_output_min}} {
+                fail "$corner: no $type arc compared"
             }
         }
 
@@ -780,9 +992,127 @@ try {
         }
     }
 
+    # written constraints
+    foreach mode $modes {
+        set original [read_text constraints/$design.$mode.sdc]
+        set written [read_text $view_dir/$design.$mode.sdc]
+        set path $view_dir/$design.$mode.sdc
+        if {![string match "# generated by flow/views.tcl *" $written]} {
+            fail "$path does not begin with the comment that flow/views.tcl writes"
+        }
+        if {[regexp {\ysource\y|/opt/signoff|at_mean_arrival|mean_clock_arrival} $written]} {
+            fail "$path still uses the sign-off helper"
+        }
+        lassign [constraint_lines $original original] original_lines original_references
+        lassign [constraint_lines $written written] written_lines written_references
+        if {![llength $original_references] || $original_references ne $written_references} {
+            fail "$mode: reference lines [join $written_references {, }] written for [join $original_references {, }]"
+        }
+        if {$original_lines ne $written_lines} {
+            set line 0
+            while {[lindex $original_lines $line] eq [lindex $written_lines $line]} {
+                incr line
+            }
+            fail "$path differs from the original beyond the helper lines, first at '[lindex $written_lines $line]' for '[lindex $original_lines $line]'"
+        } else {
+            pass "$path: [llength $written_lines] constraints as in the original, [llength $written_references] reference lines resolved"
+        }
+
+        set original $found(constraints_$mode)
+        if {![dict get $original complete]} {
+            continue
+        }
+        set pins {}
+        foreach {match clock pin} [regexp -all -inline {\nset \w+ \[list -clock (\w+) -reference_pin \[get_pins \{([^\{\}]+)\}\]\]} $written] {
+            dict set pins $clock $pin
+        }
+        dict for {clock pin} [dict get $original references] {
+            if {![dict exists $pins $clock] || [dict get $pins $clock] ne $pin} {
+                fail "$path: $clock counts from [expr {[dict exists $pins $clock] ? [dict get $pins $clock] : "no pin"}], the helper chooses $pin"
+            } else {
+                set offsets {}
+                foreach corner $corners {
+                    lappend offsets [format "%+.2f ps at %s" [dict get $original offsets $clock $corner] $corner]
+                }
+                out "note $mode: $clock counts from $pin, off the mean by [join $offsets {, }]"
+            }
+        }
+        if {[dict size $pins] != [dict size [dict get $original references]]} {
+            fail "$path names [dict size $pins] reference pins for [dict size [dict get $original references]] clocks"
+        }
+
+        foreach corner $corners {
+            set written_found $found(written_${mode}_$corner)
+            if {![dict get $written_found complete]} {
+                continue
+            }
+            set original_slacks [expr {[dict exists $original slacks $corner] ? [dict get $original slacks $corner] : {}}]
+            set written_slacks [expr {[dict exists $written_found slacks $corner] ? [dict get $written_found slacks $corner] : {}}]
+            if {![dict size $original_slacks]} {
+                fail "$mode at $corner: no port slack from the original constraints"
+                continue
+            }
+            foreach key [lsort -unique [concat [dict keys $original_slacks] [dict keys $written_slacks]]] {
+                if {![dict exists $original_slacks $key] || ![dict exists $written_slacks $key]} {
+                    fail "$mode at $corner: [lrange $key 0 1] is timed in only one of the two sessions"
+                }
+            }
+            foreach direction {input output} {
+                foreach side {max min} {
+                    set check [expr {$side eq "max" ? "setup" : "hold"}]
+                    set compared 0
+                    set unconstrained 0
+                    set worst ""
+                    dict for {key value} $original_slacks {
+                        lassign $key name port_direction port_side
+                        if {$port_direction ne $direction || $port_side ne $side || ![dict exists $written_slacks $key]} {
+                            continue
+                        }
+                        set other [dict get $written_slacks $key]
+                        if {$value eq "INF" || $other eq "INF"} {
+                            if {$value ne $other} {
+                                fail "$mode at $corner: $check at $name [lindex $key 3] is $value with the helper, $other as written"
+                            }
+                            incr unconstrained
+                            continue
+                        }
+                        incr compared
+                        set difference [expr {$other - $value}]
+                        if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} {
+                            set worst [list $difference "$name [lindex $key 3]" $other $value]
+                        }
+                    }
+                    set kind "$direction $check"
+                    if {!$compared} {
+                        fail "$mode at $corner: no $kind slack compared"
+                        continue
+                    }
+                    lassign $worst difference name written_value original_value
+                    if {abs($difference) < 0.005} {
+                        set difference 0.0
+                    }
+                    set line [format "%-5s %-8s %-13s %4d slacks, largest difference %+6.2f ps at %s (written %.2f, original %.2f), %d unconstrained" \
+                        $mode $corner $kind $compared $difference $name $written_value $original_value $unconstrained]
+                    if {abs($difference) > $slack_limit} {
+                        fail "$line, over $slack_limit ps"
+                        set verdict FAIL
+                    } else {
+                        pass $line
+                        set verdict ok
+                    }
+                    lappend sdc_table [list $mode $corner $kind $compared [format "%+.2f ps" $difference] $name $verdict]
+                }
+            }
+        }
+    }
+
     out [format "%-8s %-19s %5s %11s  %-26s %s" corner kind count largest port result]
     foreach row $table {
         out [format "%-8s %-19s %5s %11s  %-26s %s" {*}$row]
+    }
+    out [format "%-6s %-8s %-13s %5s %10s  %-26s %s" mode corner slack count largest port result]
+    foreach row $sdc_table {
+        out [format "%-6s %-8s %-13s %5s %10s  %-26s %s" {*}$row]
     }
 
     finish

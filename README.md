@@ -102,7 +102,7 @@ NumPy, and the sign-off command `signoff`, which is the project's sign-off.
 |---|---|
 | `make place` | technology set-up, synthesis, floorplan, power grid, placement with scan |
 | `make cts`, `make groute`, `make route`, `make eco`, `make final` | the later stages, each from the database of the one before |
-| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC |
+| `make views` | the hand-off views: GDS, LEF, Liberty and hold views at SS, TT and FF, netlist, SPEF, SDC with its reference pins written out |
 | `make signoff` | every stage, the views, then the whole `signoff run` and the project's own scripts |
 | `make check-floorplan` | holds the floorplan and placed databases to the floorplan and scan rules |
 | `make ci-flow` | the flow part of CI: placement, early sign-off run, floorplan check |
@@ -113,7 +113,7 @@ NumPy, and the sign-off command `signoff`, which is the project's sign-off.
 | `python3 scripts/slvt_share.py NETLIST` | SLVT share of the cells |
 | `openroad -exit scripts/rc_correlation.tcl` | per-layer R and C of the flow's table against OpenRCX |
 | `openroad -exit scripts/stage_margins.tcl` | slack lost by every endpoint from placement, clock tree and global route to the routed block |
-| `make check-views` | reads the hand-off views back per corner against the block, and the abstract against the M7 bands |
+| `make check-views` | reads the hand-off views back per corner against the block, the written SDC in plain OpenSTA against the original constraints, and the abstract against the M7 bands |
 | `make tech-tables`, `make pin-table PIN_RUN=run` | regenerate the tables of `doc/flow.rst` and `doc/integration.rst` |
 
 `build/` holds every result and is made from the committed files. Stages are
