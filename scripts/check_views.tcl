@@ -622,9 +622,17 @@ proc constraint_lines {text kind} {
 }
 
 # warnings of a plain session
+# A plain session that reads everything prints nothing, so its log may be
+# empty.
 proc session_warnings {log} {
+    if {![file isfile $log]} {
+        return [list "$log was not written"]
+    }
+    set channel [open $log r]
+    set text [read $channel]
+    close $channel
     set warnings {}
-    foreach line [split [read_text $log] "\n"] {
+    foreach line [split $text "\n"] {
         if {[regexp {^(Warning|Error)} $line]} {
             lappend warnings $line
         }
