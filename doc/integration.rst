@@ -208,13 +208,16 @@ clock pin as the ``-reference_pin`` of every port delay. Each written file
 names ``flow/views.tcl`` as its generator in its first line, and it sets the
 clocks propagated, as the helper does when it measures them. The written
 files must be read with the block's netlist and SPEF, because their
-reference pins lie inside the block.
+reference pins lie inside the block. Read so in plain OpenSTA, they give
+every port's setup and hold slack as the original constraints do with the
+helper, within 0.05 ps at each corner (views-03).
 
 Sign-off times each corner in a session of its own, in which the helper can
 choose another register near the same mean. The budgets of the written
 files can therefore count from an edge a few picoseconds away from the one
-that sign-off used at a corner, and ``make check-views`` reports the offset
-of each reference register from the mean at every corner.
+that sign-off used at a corner, up to 3.5 ps on the ring ports at SS in
+views-03. ``make check-views`` reports the offset of each reference
+register from the mean at every corner.
 
 Programming
 -----------

@@ -418,3 +418,13 @@ is taken with ideal clocks and placement-estimated wires.
      - not run
      - not recorded
      - 55%
+   * - :doc:`views-03`
+     - frozen RTL, routed database of dc4c744 before the ECO (scratch final), views of 2dc8496
+     - written SDC and hold views read back; port slacks as with the helper, hold views within 0.30 ps
+     - -78.2 (scratch final)
+     - -6,017.5
+     - -44.2 (SS)
+     - not run
+     - 979 router markers after fill
+     - 56,348
+     - not recorded
