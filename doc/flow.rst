@@ -303,8 +303,14 @@ same, clock derates    -0.9 ps   112.9 ps  128.8 ps  145.9 ps  0 (fit-01)
 =====================  ========  ========  ========  ========  ===================
 
 The clock derates were fitted on this block, and the block was repaired
-without them. The target stays open (``signoff/pending``) until a block
-repaired with them is routed and judged.
+without them. route-13 repairs with them and meets the target on a second
+block:
+
+=====================  ========  ========  ========  ========  ===================
+route-13               median    99%       99.9%     worst     meet, then fail
+=====================  ========  ========  ========  ========  ===================
+global route, 10 ps    -0.8 ps   108.2 ps  130.6 ps  144.3 ps  0
+=====================  ========  ========  ========  ========  ===================
 
 RC table
 --------

@@ -58,11 +58,10 @@ matched nothing, so the clock derates and the derates on bracketed cells
 were not applied. The lookup now goes by exact name and fails on a missing
 object. The loop classes were not judged again.
 
-Open
-----
+Confirmation
+------------
 
-The count of 0 is taken on the block that the derates were fitted to, and
-that block was repaired without them. A flow repaired with them repairs
-more chain-table paths at global route, so the target has to be confirmed
-on a routed block of the new flow, which was not built here. Until then
-the stage-margin row stays in ``signoff/pending``.
+The count of 0 above is taken on the block that the derates were fitted
+to, which was repaired without them. route-13 repairs with them and was
+routed and judged: 0 endpoints meet the margin at global route and fail
+after extraction, and setup before the ECO improves from -78.2 to -46.2 ps.

@@ -428,3 +428,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 979 router markers after fill
      - 56,348
      - not recorded
+   * - :doc:`route-13`
+     - frozen RTL, commit 9f9c016 on repeat-01's placement and clock tree
+     - global route with the fitted clock derates, detailed route, extraction; stage margins 0 endpoints
+     - +73.7 global route, -46.2 routed
+     - -1,188.4 routed
+     - -29.8 (FF, routed)
+     - 0
+     - 0 router violations
+     - not recorded
+     - 58%

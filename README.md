@@ -53,11 +53,17 @@ inputs; two builds are now the same through global route in their DEF,
 their saved routes and every reported figure, and their databases differ
 only in one freed object slot (`runs/repeat-01.rst`). The global-route
 stage adds late clock derates on the chain table's gated clock subtrees,
-fitted to a routed block, to its 1.18 data derate (`runs/fit-01.rst`). On
-that block the stage-margin count falls from 9 to 0, but the flow that
-repairs with the derates has not been routed, so the target stays open.
-A double-spacing rule on the table's loop and gated clock nets did not let
-the global route converge (`runs/route-10.rst`, `runs/route-11.rst`).
+fitted to a routed block, to its 1.18 data derate (`runs/fit-01.rst`). A
+block repaired with them and routed meets the stage-margin target: no
+endpoint that meets the global route's margin fails after extraction, and
+setup before the ECO is -46.2 ps against -78.2 ps without them
+(`runs/route-13.rst`). That block was not taken through the ECO and
+sign-off, and no clean `make signoff` of main has been run, so the target
+is met in a run of the flow but not yet in a release. A double-spacing
+rule on the table's loop and gated clock nets did not let the global route
+converge (`runs/route-10.rst`, `runs/route-11.rst`). The hand-off views
+now carry each mode's SDC with its reference pins resolved and hold views
+from the shortest paths (`runs/views-03.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
@@ -84,7 +90,7 @@ c14f918, see `runs/signoff-06.rst`), unless another run is named.
 | layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | signoff-06 |
 | static IR drop | 2% per rail, 2 mW per SRAM | 1.44% (10.1 mV; estimate: each SRAM at its Liberty power plus 2 mW) | signoff-06 |
 | RC correlation | placement and global-route R and C within 10% of OpenRCX | every judged layer (M2 to M7) within 3.5% in C and 0.1% in R, signal and clock estimates within 0.2%, on the final block | signoff-06 |
-| stage margins | no endpoint that meets the global route's margin fails after extraction | 8 endpoints do on signoff-06 and 9 on route-12 (chain-table derate 1.18); 0 on route-12 with the fitted gated-clock derates, not yet confirmed on a block repaired with them; open | signoff-06, route-12, fit-01 |
+| stage margins | no endpoint that meets the global route's margin fails after extraction | 0 on route-13, with the fitted gated-clock derates (8 on signoff-06 and 9 on route-12 with the 1.18 data derate alone); not yet in a clean `make signoff` | route-13, fit-01 |
 | hand-off views | read back against the block | every arc within 0.31 ps and every pin capacitance exact at SS, TT and FF; no abstract shape in the M7 bands | views-02 |
 | scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-06 |
 | DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-06 |
