@@ -267,11 +267,16 @@ proc exact_pin {name} {
     }
     return $pin
 }
-# The clock tree is left as the tree stage built it: its buffers and gates
-# are neither sized nor buffered here. With slew buffers at 225 ps, the
+# The clock tree gets no new cells here. With slew buffers at 225 ps, the
 # first whole run of this ECO put BUFx4f cells on the outputs of two
 # chain-table clock gates (224 to 250 ps), and the shifted branches failed
-# hold by 20.3 ps after the route (signoff-06).
+# hold by 20.3 ps after the route (signoff-06): a new net is timed on a
+# wire-load estimate until it is routed. A clock net over the limit has
+# its driver sized up instead, which makes no new net, so the hold repair
+# that follows in the same pass times the moved branch on its extracted
+# wires. The tree stage can leave a clock gate far from the root buffer
+# of its subtree: on the routed block of 9f9c016, an ICGx1 drove 59 um of
+# wire into a BUFx16f, and that net's pins were at 260 and 263 ps.
 proc is_clock_net {net} {
     set db_net [sta::sta_to_db_net $net]
     return [expr {$db_net ne "NULL" && $db_net ne "" && [$db_net getSigType] eq "CLOCK"}]
@@ -285,7 +290,7 @@ proc violator_drivers {} {
                 continue
             }
             set net [get_nets -quiet -of_objects $pin]
-            if {$net eq "" || [is_clock_net $net]} {
+            if {$net eq ""} {
                 continue
             }
             foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
@@ -298,7 +303,9 @@ proc violator_drivers {} {
     }
     return [dict values $drivers]
 }
-# the next larger cell of the same function and threshold voltage
+# the next larger cell of the same function and threshold voltage. The
+# clock gates (ICG*) are excluded from synthesis and the resizer's choice,
+# since the RTL instantiates them, but a gate that is there may be sized.
 proc stronger {db_inst} {
     global dont_use_cells
     set name [[$db_inst getMaster] getName]
@@ -310,7 +317,7 @@ proc stronger {db_inst} {
     set best ""
     foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_$vt] {
         set cell_name [get_name $cell]
-        if {$cell_name in $dont_use_cells || ![sta::equiv_cells $current $cell]} {
+        if {($cell_name in $dont_use_cells && $base ne "ICG") || ![sta::equiv_cells $current $cell]} {
             continue
         }
         set cell_area [get_property $cell area]
