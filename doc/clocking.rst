@@ -61,7 +61,15 @@ In the release block (signoff-06) the ECO's first pass put a BUFx4f slew
 buffer on the outputs of two chain-table clock gates (``g_entry[13]`` and
 ``g_entry[22]``, ``last_clock``), and its second pass repaired the hold that
 the shifted branches lost. The flow has left clock nets out of the ECO's
-sizing and buffering since 89ab323.
+buffering since 89ab323. The cause lies in the tree stage: it puts a gated
+subtree's root buffer among its registers and leaves the clock gate where
+placement put it. On the routed block of 9f9c016 the ICGx1 of
+``g_entry[13]`` stands beside the cell that drives its enable, 64 um east of
+the centroid of its 24 registers, and drives 59 um of wire into the
+subtree's BUFx16f, which stands among them; that net's pins are at 260 and
+263 ps, over the 250 ps limit. Since 5f67a95 the ECO sizes the driver of
+such a net up (ICGx1 to ICGx2, one step a round); placing the gates beside
+their subtrees at the tree stage is open.
 
 Resets
 ------

@@ -395,11 +395,18 @@ order:
    loads alone are over 225 ps gets one halfway to them. With buffers only
    over 250 ps, nets left between 225 and 250 ps rose by up to 16 ps in the
    route after the pass, from the larger loads of the sized cells, and 8
-   pins were over the limit (eco-04). Clock nets are left out of both
-   sizing and buffering, so the tree stays as the tree stage built it: the
-   first whole run of this ECO buffered the outputs of two chain-table
-   clock gates, and the branches behind them failed hold by 20.3 ps after
-   the route (signoff-06).
+   pins were over the limit (eco-04). Clock nets get no buffer: the first
+   whole run of this ECO buffered the outputs of two chain-table clock
+   gates, and the branches behind them failed hold by 20.3 ps after the
+   route (signoff-06), since a new net is timed on a wire-load estimate
+   until it is routed. Since 5f67a95 the driver of a clock net over the
+   target is sized up like any other, clock gates included (the ICG cells
+   are kept from synthesis's and the resizer's choice, not from sizing).
+   Sizing makes no new net, so the hold repair after it times the moved
+   branch on its extracted wires. Between 89ab323 and 5f67a95 clock nets
+   were left out of sizing too, and on the routed block of 9f9c016 one
+   chain-table gate (``g_entry[13]``, an ICGx1 59 um from its subtree's
+   BUFx16f) kept its net at 263 ps, over the 250 ps limit.
 3. Setup by sizing (passes 1 and 2). A path within the setup margin that
    has no LVT cell left is sized: on the worst path to each such endpoint
    the data-path cell with the longest delay that has a larger size of its
