@@ -438,3 +438,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 0 router violations
      - not recorded
      - 58%
+   * - :doc:`signoff-08`
+     - frozen RTL, commit bfb1d35 to the route, ECO and later of 5f67a95
+     - final block and views; five pins of one net over the slew limit after the ECO; no sign-off verdict recorded
+     - +9.4 final
+     - 0.0
+     - +3.0 (FF, final)
+     - 0
+     - 0 router violations; 899 router markers after fill
+     - 56,683
+     - not recorded

@@ -65,6 +65,17 @@ converge (`runs/route-10.rst`, `runs/route-11.rst`). The hand-off views
 now carry each mode's SDC with its reference pins resolved and hold views
 from the shortest paths (`runs/views-03.rst`).
 
+A rebuild of main for release 1.1 (signoff-08, `runs/signoff-08.rst`) ran
+cleanly from an empty build through the detailed route, with the same
+figures as route-13. Its ECO was stopped once and rerun at 5f67a95, which
+lets the ECO size the driver of a clock net over the slew target (a
+chain-table clock gate drove its subtree at 263 ps). The ECO closed the
+routed block's hold (-43.9 ps at SS, -29.8 ps at FF) to +3.0 ps, with setup
++9.4 ps at SS, but the second pass's route of the whole block left one net
+with five pins at 253 to 263 ps, over the 250 ps limit. That build is
+therefore not a release: its sign-off verdict is not recorded, and
+release 1.1 is not made.
+
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
 
