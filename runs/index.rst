@@ -440,7 +440,7 @@ is taken with ideal clocks and placement-estimated wires.
      - 58%
    * - :doc:`signoff-08`
      - frozen RTL, commit bfb1d35 to the route, ECO and later of 5f67a95
-     - final block and views; five pins of one net over the slew limit after the ECO; no sign-off verdict recorded
+     - final block, views, sign-off run: SIGNOFF FAIL on slew (five pins of one net) and hold at FF (-4.0 ps, two endpoints from scan_in[0])
      - +9.4 final
      - 0.0
      - +3.0 (FF, final)

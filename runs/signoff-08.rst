@@ -103,9 +103,23 @@ record was written; they are not given here.
 Sign-off
 --------
 
-At the time of writing, ``make signoff`` had written the final block and
-was writing the views; its sign-off run and the project's own scripts had
-not ended, so no verdict is recorded here. From the scratch query above,
-electrical is expected to fail on the five pins. No record or release run
-was made on this build, and release 1.0 (c14f918) stays the signed-off
-block.
+The run inside ``make signoff`` (5f67a95's pending file, which is empty)::
+
+  SIGNOFF FAIL dorab_lsd (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+* electrical fails on the five pins above, in both modes at SS
+  (``_52810_/B1`` 0.2631 ns, at most 0.25).
+* slack fails on hold at FF in both modes: ``scan_in[0]`` to
+  ``u_chain_table.g_entry[51].u_entry.lxs[11]$_DFFE_PP_/SI`` at -4.0 ps,
+  2 of 23,558 endpoints, 4.2 ps in all. The final stage's own timing gave
+  hold +3.0 ps at FF, so the flow does not see this input-port hold path
+  as sign-off does; the cause was not looked into.
+* Every other group that ran passes, DRC, LVS, equiv, rtl, gatesim,
+  crossings, clocks, sdc, power, IR and mutants among them; record passes
+  against the committed ``runs/signoff.csv``.
+
+The project's own scripts (scan shift, reset, SLVT share, floorplan rules,
+``rc_correlation``, ``stage_margins``) were still running after the
+sign-off run when this record was written, and their results are not
+recorded. No record or release run was made on this build, and release 1.0
+(c14f918) stays the signed-off block.

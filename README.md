@@ -72,9 +72,10 @@ lets the ECO size the driver of a clock net over the slew target (a
 chain-table clock gate drove its subtree at 263 ps). The ECO closed the
 routed block's hold (-43.9 ps at SS, -29.8 ps at FF) to +3.0 ps, with setup
 +9.4 ps at SS, but the second pass's route of the whole block left one net
-with five pins at 253 to 263 ps, over the 250 ps limit. That build is
-therefore not a release: its sign-off verdict is not recorded, and
-release 1.1 is not made.
+with five pins at 253 to 263 ps, over the 250 ps limit. Its sign-off run
+ends `SIGNOFF FAIL` on that slew miss and on hold at FF (-4.0 ps on two
+endpoints from `scan_in[0]`, a path the flow's own timing gave as met).
+That build is therefore not a release, and release 1.1 is not made.
 
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
