@@ -4,9 +4,11 @@ source flow/setup.tcl
 # The ECO runs three times. Passes 1 and 2 repair with new and resized
 # cells and route the block again: pass 1 starts from the routed block
 # (6_route) and writes 6_eco1, pass 2 starts from that and writes 6_eco2.
-# Pass 3 starts from 6_eco2 and writes 6_eco; it only swaps threshold
-# voltages on the extracted parasitics of the last route, which changes no
-# wire. A pass that finds nothing to fix copies its input.
+# Pass 3 starts from 6_eco2 and writes 6_eco. It swaps threshold voltages
+# on the extracted parasitics of the last route, which changes no wire,
+# unless that route left a pin over the slew or capacitance limit or an
+# endpoint failing hold: then it repairs and routes as passes 1 and 2 do.
+# A pass that finds nothing to fix copies its input.
 set eco_pass 1
 if {[info exists ::env(ECO_PASS)] && $::env(ECO_PASS) ne ""} {
     set eco_pass $::env(ECO_PASS)
@@ -50,6 +52,21 @@ foreach corner $flow_corners {
     read_spef -corner $corner $flow_dir/$eco_in.spef
 }
 
+# The port budgets refer to a register near the mean clock arrival, which
+# the constraints' helper measures when the SDC is read. Read before the
+# parasitics, it picked a register whose extracted arrival at the fast
+# corner is 11.1 ps later than that of the register the sign-off picks, so
+# the flow's hold slack on the paths from input ports was 11.1 ps better:
+# on the ECO's result of signoff-08, +7.2 ps in a session of this kind
+# against -4.0 ps in the sign-off, from scan_in[0] to a chain-table scan
+# input at the fast corner. The SDC is read again on the extracted
+# parasitics, as the sign-off reads it; then this session gives -3.8 ps.
+proc measure_port_budgets {} {
+    read_sdc constraints/dorab_lsd.func.sdc
+    set_propagated_clock [all_clocks]
+}
+measure_port_budgets
+
 proc state {label} {
     set line [format "%s: setup WNS %.1f ps at slow, hold WNS %.1f ps, %d slew and %d capacitance violations" $label \
         [slack slow max] [expr {min([slack slow min], [slack fast min])}] \
@@ -61,6 +78,22 @@ proc state {label} {
 set report [open $report_dir/6_eco.rpt [expr {$eco_pass == 1 ? "w" : "a"}]]
 puts $report "ECO pass $eco_pass on $eco_in"
 puts $report [state before]
+
+# pins over a slew target, and pins over their capacitance limit
+proc over_limits {transition} {
+    set_max_transition $transition [current_design]
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set_max_transition 250 [current_design]
+    return $count
+}
+proc hold_fails {} {
+    return [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0}]
+}
+# Pass 3 repairs with new cells and routes only when pass 2's route left a
+# limit or hold unmet, which no later pass would see otherwise: on
+# signoff-08 pass 2's route left five pins at 253 to 263 ps and pass 3,
+# swaps only, kept them.
+set physical_pass [expr {$eco_pass < 3 || [over_limits 250] > 0 || [hold_fails]}]
 if {[slack slow max] >= 0.0 && [slack slow min] >= 0.0 && [slack fast min] >= 0.0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     puts $report "nothing to fix, $eco_out.odb is a copy of $eco_in.odb"
@@ -174,10 +207,10 @@ proc swap_vt {db_inst to} {
     return 1
 }
 
-# Passes 1 and 2 route the block again after their edits, so they swap
-# and size to a 5 ps setup margin for the route; pass 3 swaps on the last
-# extraction, which stays exact, to 0 ps.
-set setup_margin [expr {$eco_pass < 3 ? 5.0 : 0.0}]
+# A pass that routes the block again after its edits swaps and sizes to a
+# 5 ps setup margin for the route; pass 3, when it only swaps, works on the
+# last extraction, which stays exact, to 0 ps.
+set setup_margin [expr {$physical_pass ? 5.0 : 0.0}]
 set hold_floor [expr {min(0.0, [slack slow min], [slack fast min])}]
 set swapped {}
 set frozen {}
@@ -526,9 +559,15 @@ proc size_for_setup {report margin} {
     return [dict size $sized]
 }
 
-# Passes 1 and 2 repair hold, slew and capacitance; pass 3 only swaps.
-set electrical [expr {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]}]
-set physical [expr {$eco_pass < 3 && ([slack slow max] < 0.0 || [slack slow min] < 0.0 || [slack fast min] < 0.0 || $electrical)}]
+# Passes 1 and 2 repair hold, slew and capacitance, and so does pass 3
+# when pass 2's route left one of them unmet. A pass that routes again
+# sizes for every pin over the 225 ps target, not only for those over the
+# 250 ps limit: the route moves pins that it leaves alone. On signoff-08,
+# pass 2 routed for hold with no pin over 250 ps and so sized nothing,
+# and net _20251_, whose far loads were at 234.6 to 244.2 ps, came out of
+# its route at 253.4 to 263.1 ps.
+set electrical [expr {[over_limits 225] > 0}]
+set physical [expr {$physical_pass && ([slack slow max] < 0.0 || [hold_fails] || [over_limits 250] > 0)}]
 if {$physical} {
     # The incremental route takes the global-route stage's layer
     # adjustments and resistance-aware assignment, so that the nets of
@@ -652,6 +691,7 @@ if {$physical} {
         foreach corner $flow_corners {
             read_spef -corner $corner $flow_dir/${tag}_routed.spef
         }
+        measure_port_budgets
         set changed 0
         set new_cells 0
         foreach inst [$block getInsts] {

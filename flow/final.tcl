@@ -84,6 +84,11 @@ write_spef $flow_dir/6_final.spef
 foreach corner $flow_corners {
     read_spef -corner $corner $flow_dir/6_final.spef
 }
+# The port budgets' helper measures the registers' mean clock arrival when
+# the SDC is read, so the SDC is read again on the extracted parasitics, as
+# the sign-off reads it (see flow/eco.tcl).
+read_sdc constraints/dorab_lsd.func.sdc
+set_propagated_clock [all_clocks]
 
 # timing
 proc slack {corner side} {
