@@ -374,8 +374,12 @@ extracted parasitics at SS and FF, repairs setup, hold, slew and capacitance,
 routes the block again and writes ``6_eco1``. Pass 2 does the same on pass
 1's result and extraction and writes ``6_eco2``. Pass 3 swaps threshold
 voltages for setup on pass 2's extraction and writes ``6_eco``; it changes no
-wire. A pass that finds nothing to fix copies its input. A pass works in this
-order:
+wire, unless pass 2's route left a pin over the slew or capacitance limit or
+an endpoint failing hold. Then pass 3 repairs and routes as passes 1 and 2
+do, since no later pass would see the miss: on signoff-08, pass 2's route
+left five pins of net ``_20251_`` at 253 to 263 ps, and pass 3, which then
+only swapped, kept them. A pass that finds nothing to fix copies its input.
+A pass works in this order:
 
 1. Setup by threshold voltage. The kit's LVT and SLVT cells have the same
    outline and pin shapes and differ only in their threshold-voltage
@@ -386,8 +390,8 @@ order:
    the SLVT share stays under 30% of the cells (the specification allows
    35%). A swapped cell that lies on a path failing hold beyond the hold
    slack before the pass goes back to LVT and is not swapped again.
-2. Slew and capacitance (passes 1 and 2), inside the incremental global
-   route. The driver of every net with a pin over 225 ps, or over its
+2. Slew and capacitance (every pass that routes), inside the incremental
+   global route. The driver of every net with a pin over 225 ps, or over its
    capacitance limit, takes the next larger cell of its function and
    threshold voltage, for up to four rounds. A driver still over 225 ps
    that has no larger size (or is a scan flip-flop, which keeps its size)
@@ -406,23 +410,44 @@ order:
    branch on its extracted wires. Between 89ab323 and 5f67a95 clock nets
    were left out of sizing too, and on the routed block of 9f9c016 one
    chain-table gate (``g_entry[13]``, an ICGx1 59 um from its subtree's
-   BUFx16f) kept its net at 263 ps, over the 250 ps limit.
-3. Setup by sizing (passes 1 and 2). A path within the setup margin that
+   BUFx16f) kept its net at 263 ps, over the 250 ps limit. Since c882947
+   this step runs in every pass that routes whenever a pin is over the
+   225 ps target; before, it ran only when a pin was over the 250 ps limit.
+   On signoff-08, pass 2 routed for hold with no pin over 250 ps and so
+   sized nothing, and the far loads of net ``_20251_`` (a BUFx3 driving
+   ten loads over 70 um) went from 234.6 to 244.2 ps on pass 1's
+   extraction to 253.4 to 263.1 ps on pass 2's: the route moves nets that
+   the pass did not touch.
+3. Setup by sizing (every pass that routes). A path within the setup margin that
    has no LVT cell left is sized: on the worst path to each such endpoint
    the data-path cell with the longest delay that has a larger size of its
    function and threshold voltage takes it on trial, and keeps it only when
    the endpoint gains and the block's worst slack does not drop; up to
    three cells are tried per endpoint and eight rounds are run. The nets
    keep their extracted wires, so this timing is exact until the route.
-4. Hold (passes 1 and 2), by the resizer with new cells and a 5 ps margin;
-   endpoints that it leaves get a delay buffer of their own.
+4. Hold (every pass that routes), by the resizer with new cells and a 5 ps
+   margin; endpoints that it leaves get a delay buffer of their own.
 
-Passes 1 and 2 swap and size to a setup margin of 5 ps, which the route
-after them may take; pass 3 swaps to 0 ps on the last extraction, which
-stays exact. On signoff-05's block, pass 1 without the margin and the sizing
+A pass that routes swaps and sizes to a setup margin of 5 ps, which the
+route after it may take; pass 3, when it only swaps, swaps to 0 ps on the
+last extraction, which stays exact. On signoff-05's block, pass 1 without the margin and the sizing
 came out of its route at -7.6 ps on three paths with no LVT cell left, one
 of them through a slew buffer that the pass had added; sizing two cells on
 them gave +6.5 ps on the same extraction (eco-04).
+
+The port budgets refer each port to a register near its clock's mean
+arrival, which the constraints' helper measures when the SDC is read. Each
+pass, and the final stage, read the SDC again once the extracted parasitics
+are in, as the sign-off reads it. Read before the parasitics only, the
+helper picked a register whose extracted arrival at FF is 11.1 ps later
+than that of the sign-off's pick, so hold on paths from input ports looked
+11.1 ps better in the flow than in the sign-off: on signoff-08's ECO result,
++7.2 ps in a session of the ECO's kind against -4.0 ps in the sign-off, from
+``scan_in[0]`` to a chain-table scan input, and -3.8 ps with the SDC read
+again (a scratch session on that database; the figure is the flow's worst
+hold at FF). The routing stage's own summary line still reads the SDC
+before the parasitics only, so its hold figures on port paths keep this
+offset; the ECO does not use them.
 
 Unchanged cells (same outline and place; a threshold-voltage swap counts as
 unchanged) are locked during placement, so that only new and resized cells
