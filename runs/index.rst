@@ -448,3 +448,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 0 router violations; 899 router markers after fill
      - 56,683
      - not recorded
+   * - :doc:`signoff-09`
+     - frozen RTL, clean ``make signoff`` of commit 8ba7b0b
+     - in progress when recorded: ECO pass 1
+     - -46.2 routed
+     - -1,188.4 routed
+     - -29.8 (FF, routed)
+     - 0
+     - 0 router violations
+     - 50,449 placed
+     - 54.80%
