@@ -450,7 +450,7 @@ is taken with ideal clocks and placement-estimated wires.
      - not recorded
    * - :doc:`signoff-09`
      - frozen RTL, clean ``make signoff`` of commit 8ba7b0b
-     - in progress when recorded: ECO pass 1
+     - in progress when recorded: ECO done (+13.4 setup, +3.0 hold, 0 slew)
      - -46.2 routed
      - -1,188.4 routed
      - -29.8 (FF, routed)
