@@ -450,11 +450,11 @@ is taken with ideal clocks and placement-estimated wires.
      - not recorded
    * - :doc:`signoff-09`
      - frozen RTL, clean ``make signoff`` of commit 8ba7b0b
-     - in progress when recorded: ECO done (+13.4 setup, +3.0 hold, 0 slew)
-     - -46.2 routed
-     - -1,188.4 routed
-     - -29.8 (FF, routed)
+     - final block, views, sign-off run: SIGNOFF PASS (29 groups), every own script passes, stage margins 0 endpoints
+     - +13.4 final (-46.2 routed)
+     - 0.0
+     - +3.0 (FF, final)
      - 0
-     - 0 router violations
-     - 50,449 placed
-     - 54.80%
+     - 0 router violations; 956 router markers after fill
+     - 56,691
+     - 54.80% at placement
