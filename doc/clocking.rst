@@ -44,7 +44,12 @@ two levels of buffers) come out later than estimated: on route-07 the gated
 chain-table registers arrive 44.5 ps later on average than the free ones
 (433.3 against 388.8 ps at SS), where the tree stage estimated 10.6 ps. The
 chain-table loop from a gated launch to a free capture carries that skew.
-Balancing the gated subtrees on better estimates is open.
+On the block of signoff-09 (commit 8ba7b0b) the gap is 14.3 ps at the tree
+stage and 47.3 ps after extraction. The global-route stage allows for it
+with late derates on the gated subtrees' cells and nets, fitted to a
+routed block (fit-01), so that no path that meets the global route's
+margin fails after extraction. Balancing the gated subtrees on better
+estimates, which would remove the gap rather than allow for it, is open.
 
 The tree builder gives the root and trunk nets of every tree, and the root
 net of every gated subtree, a double-spacing rule (566 nets). The global
@@ -57,7 +62,7 @@ repairs finish without GRT-0183 or overflow, for 584 um more wire
 (route-09). That database was not routed in detail, so the flow still
 routes every clock net with the default rule.
 
-In the release block (signoff-06) the ECO's first pass put a BUFx4f slew
+In the block of release 1.0 (signoff-06) the ECO's first pass put a BUFx4f slew
 buffer on the outputs of two chain-table clock gates (``g_entry[13]`` and
 ``g_entry[22]``, ``last_clock``), and its second pass repaired the hold that
 the shifted branches lost. The flow has left clock nets out of the ECO's
@@ -68,8 +73,9 @@ placement put it. On the routed block of 9f9c016 the ICGx1 of
 the centroid of its 24 registers, and drives 59 um of wire into the
 subtree's BUFx16f, which stands among them; that net's pins are at 260 and
 263 ps, over the 250 ps limit. Since 5f67a95 the ECO sizes the driver of
-such a net up (ICGx1 to ICGx2, one step a round); placing the gates beside
-their subtrees at the tree stage is open.
+such a net up (ICGx1 to ICGx2, one step a round), and on signoff-09 no
+clock pin is over the limit after the ECO. Placing the gates beside their
+subtrees at the tree stage is open.
 
 Resets
 ------

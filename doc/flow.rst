@@ -278,8 +278,8 @@ global route, 10 ps    -0.7 ps   102.2 ps  115.5 ps  131.6 ps  75 (derate 1.155)
 The placement's worst loss is the scan input of a ``ring_clk`` register with
 more than 5 ns of slack at both stages.
 
-On the release run, with the 1.18 derate alone, the target is missed by 8
-endpoints, all in the chain table (signoff-06):
+On the run of release 1.0, with the 1.18 derate alone, the target is missed
+by 8 endpoints, all in the chain table (signoff-06):
 
 =====================  ========  ========  ========  ========  ===================
 signoff-06             median    99%       99.9%     worst     meet, then fail
@@ -311,6 +311,24 @@ route-13               median    99%       99.9%     worst     meet, then fail
 =====================  ========  ========  ========  ========  ===================
 global route, 10 ps    -0.8 ps   108.2 ps  130.6 ps  144.3 ps  0
 =====================  ========  ========  ========  ========  ===================
+
+The clean rebuild of 8ba7b0b (signoff-09) rebuilds route-13's block figure for
+figure, and its clean ``make signoff`` meets the target:
+
+=====================  ========  ========  ========  ========  ===================
+signoff-09             median    99%       99.9%     worst     meet, then fail
+=====================  ========  ========  ========  ========  ===================
+placement, 20 ps       19.1 ps   158.0 ps  219.7 ps  4,057 ps  124
+clock tree, 20 ps      1.0 ps    91.3 ps   115.0 ps  182.1 ps  122
+global route, 10 ps    -0.8 ps   108.2 ps  130.6 ps  144.3 ps  0
+=====================  ========  ========  ========  ========  ===================
+
+Only the global-route row is judged, because every later stage repairs
+again. After extraction the gated chain-table registers arrive 47.3 ps
+after the free ones, 33.0 ps more than at the tree stage, and the table's
+path nets carry 21.0% more wire capacitance than the global route
+estimates. The derates account for both in the estimate and do not remove
+them.
 
 RC table
 --------
@@ -349,21 +367,21 @@ counted to ground. The fit's residual is 0.2% of the extracted resistance
 and 13.4% of the capacitance (rms over the nets), so the layers' mean values
 are well defined, while single nets scatter about them.
 
-On the release run's final block (signoff-06, 6_final.odb, 499,461 um of
-routed wire) every judged layer is within 3.5% and both estimates within
-0.2%:
+On the final block of signoff-09 (commit 8ba7b0b, 6_final.odb, 497,997 um of
+routed wire) every judged layer is within 4.5% and both estimates within
+1.4%:
 
 ============  ========  ==========  ==========  ========  ==========  ==========  ========
-signoff-06    share     table R     OpenRCX R   error     table C     OpenRCX C   error
+signoff-09    share     table R     OpenRCX R   error     table C     OpenRCX C   error
 ============  ========  ==========  ==========  ========  ==========  ==========  ========
-M2            16.4%     29.77       29.77       +0.0%     0.1586      0.1643      -3.5%
-M3            24.9%     31.31       31.31       -0.0%     0.1354      0.1357      -0.2%
-M4            25.5%     18.04       18.04       +0.0%     0.1802      0.1772      +1.7%
-M5            8.9%      19.00       19.00       -0.0%     0.1461      0.1436      +1.8%
-M6            17.2%     11.87       11.87       -0.0%     0.1706      0.1712      -0.3%
-M7            7.1%      12.50       12.51       -0.0%     0.1475      0.1467      +0.5%
-signal        89.7%     22.57       22.56       +0.0%     0.1581      0.1582      -0.1%
-clock         10.3%     16.10       16.12       -0.1%     0.1615      0.1613      +0.2%
+M2            16.2%     29.77       29.77       -0.0%     0.1586      0.1632      -2.8%
+M3            24.8%     31.31       31.32       -0.0%     0.1354      0.1349      +0.4%
+M4            25.6%     18.04       18.04       +0.0%     0.1802      0.1803      -0.0%
+M5            9.0%      19.00       19.00       -0.0%     0.1461      0.1529      -4.5%
+M6            17.3%     11.87       11.87       -0.0%     0.1706      0.1730      -1.4%
+M7            7.1%      12.50       12.51       -0.0%     0.1475      0.1494      -1.3%
+signal        89.7%     22.57       22.52       +0.2%     0.1581      0.1600      -1.2%
+clock         10.3%     16.10       16.11       -0.1%     0.1615      0.1638      -1.4%
 ============  ========  ==========  ==========  ========  ==========  ==========  ========
 
 ECO stage

@@ -5,10 +5,10 @@ Dorab-LSD is delivered to the SoC as one hard macro, ``dorab_lsd``, with a
 die of 242.688 x 152.280 um. ``make views`` writes its GDS, the LEF
 abstract, two Liberty views at each of the slow, typical and fast corners,
 the final netlist, SPEF and the SDC of each mode. Figures on this page come
-from run signoff-06, the clean ``make signoff`` of commit c14f918 that is
-release 1.0, unless another run is named. Every check of the sign-off run
-passes on it; the block is not signed off only because the specification's
-stage margins are open (see the README and release-1.0).
+from run signoff-09, the clean ``make signoff`` of commit 8ba7b0b, unless
+another run is named. The sign-off run passes on it, and so does every
+script of the project's own. Release 1.0 (c14f918) is the last recorded
+release, since the record and release runs of 8ba7b0b are not yet made.
 
 The SRAMs have timing views at TT only, which the block's SDC derates by 10%
 at SS and FF. No port arc passes through an SRAM, so the block's own Liberty
@@ -23,11 +23,11 @@ edge, each centred on a track of its layer. The north edge has no pins.
 Positions are pin centres, measured from the die's lower-left corner, and
 every pin reaches 0.084 um into the block from its edge. Pins are placed by
 the tool near the logic that they serve, so the bits of a bus are not in
-order along the edge. The LEF view of signoff-06 holds the same pins as
-its DEF, with the same directions as its Liberty views (views-02).
+order along the edge. The LEF view of signoff-09 holds the same pins as
+its DEF, with the same directions as its Liberty views (views-04).
 
 The tables below are written from the final DEF by ``make pin-table
-PIN_RUN=signoff-06`` (``scripts/pin_table.py``), which names the run in the
+PIN_RUN=signoff-09`` (``scripts/pin_table.py``), which names the run in the
 file that it writes.
 
 .. include:: pins.rst
@@ -191,12 +191,12 @@ arcs as to any cell's. They are written without a driving cell on the clock
 ports and hold the block's clock insertion delay as minimum and maximum
 clock-tree paths. The setup and hold arcs of each input are the worst over
 its paths and are the same in both views, as are the output transitions.
-Read back against the block at each corner, the views of signoff-06 give
-every setup and hold arc within 0.01 ps, every clock-to-output arc within
-0.31 ps and every input pin capacitance exactly (views-02). The views of
-signoff-03 counted the 4 fF port load twice (views-01), and the flow has
-written them without it since 810796f. The hold views were added after
-release 1.0 and have been read back on a scratch block only (views-03).
+Read back against the block at each corner, the views of signoff-09 give
+every setup and hold arc within 0.01 ps, every clock-to-output arc of both
+views within 0.31 ps of the longest and shortest paths, and every input pin
+capacitance exactly (views-04). The views of signoff-03 counted the 4 fF
+port load twice (views-01), and the flow has written them without it since
+810796f.
 
 The port budgets count from the clock arrival at a reference register of
 each clock, the one nearest the mean arrival over that clock's registers.
@@ -210,7 +210,7 @@ clocks propagated, as the helper does when it measures them. The written
 files must be read with the block's netlist and SPEF, because their
 reference pins lie inside the block. Read so in plain OpenSTA, they give
 every port's setup and hold slack as the original constraints do with the
-helper, within 0.05 ps at each corner (views-03).
+helper, within 0.05 ps at each corner (0.00 ps on signoff-09, views-04).
 
 Sign-off times each corner in a session of its own, in which the helper can
 choose another register near the same mean. The budgets of the written
@@ -287,8 +287,8 @@ One third of the M7 tracks is reserved for the SoC's image buses, which cross
 the block from north to south. Tracks are counted from the block's west edge.
 The block puts no shape of its own in a band, power included, and its DEF
 holds each band as an M7 obstruction over the full height of the die. The
-LEF view of signoff-06 has none of its 4,176 M7 shapes inside a band
-(views-02).
+LEF view of signoff-09 has none of its 4,221 M7 shapes inside a band
+(views-04).
 
 =========================  ===================================================
 item                       value
@@ -319,7 +319,7 @@ synchronizers is an SDFHx1 on one of nine chains, 11,136 in all, and every
 clock gate passes the clock while ``scan_en`` is 1. The scan ports are on
 the south edge, and chain ``n`` runs from ``scan_in[n]`` to
 ``scan_out[n]``. The chains of the final netlist of
-signoff-06, as traced by ``scripts/scan_shift_sim.py``:
+signoff-09, as traced by ``scripts/scan_shift_sim.py``:
 
 =====  ============  ======  ========
 chain  clock         flops   polarity
@@ -342,7 +342,7 @@ the final netlist.
 
 To shift, hold ``scan_en`` at 1 and run both clocks at 100 MHz. The shift
 mode is timed with both clocks at 10 ns, and it meets setup and hold at SS,
-TT and FF on signoff-06. The shift simulation of signoff-06 passes through
+TT and FF on signoff-09. The shift simulation of signoff-09 passes through
 all nine chains with both reset pins held high. In functional use
 ``scan_en`` must be held at 0.
 

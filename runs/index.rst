@@ -458,3 +458,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 0 router violations; 956 router markers after fill
      - 56,691
      - 54.80% at placement
+   * - :doc:`views-04`
+     - frozen RTL, signoff-09's views (commit 8ba7b0b)
+     - ``make check-views``: PASS; arcs of both views within 0.31 ps, written SDC port slacks exact in plain OpenSTA
+     - +13.4 final
+     - 0.0
+     - +3.0 (FF, final)
+     - 0
+     - 0 router violations
+     - 56,691
+     - not recorded

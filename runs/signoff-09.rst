@@ -143,3 +143,20 @@ and the ECO swaps about half as many cells to SLVT. It adds 93 more hold
 and slew buffers. signoff-07's hold before the ECO was not recorded, so
 that difference is not traced to a cause here. The final block has 329
 fewer cells.
+
+Record and release runs
+-----------------------
+
+``signoff run signoff/dorab_lsd.toml --record --out build/so_record -j 3``
+was started at 19:15 on this build, beside the sign-off run above, from a
+second clone of 8ba7b0b whose ``build`` is the same folder (so that the
+record it writes does not change the file that the first run's record
+group reads). Every group that it finished passed, up to gatesim at 63
+minutes, but with three threads DRC and mutants were still running at
+20:35, when it was stopped because the working session was ending. No
+``--record`` or ``--release`` run has been completed on this build,
+``runs/signoff.csv`` is still release 1.0's, and release 1.1 is not
+recorded. Making them needs the build again, since the build folder does
+not outlast the machine: a clean ``make signoff`` of 8ba7b0b (or of a later
+commit with the same flow files), then both runs at twelve threads, about
+25 minutes each.

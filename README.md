@@ -12,102 +12,80 @@ single-port SRAMs, about 48,000 cells, closed at the slow corner (0.63 V,
 
 <img src="runs/6_final.png" width="480" alt="routed block: nine SRAMs along the north edge, logic and routing in the band below">
 
-The picture shows the cells of the routed block of release 1.0 (run
-signoff-06; SRAMs grey, chain-table cells red, other cells blue, M7 bands
+The picture shows the cells of the routed block of run signoff-09 (commit
+8ba7b0b; SRAMs grey, chain-table cells red, other cells blue, M7 bands
 orange).
 
-**Release 1.0** is commit c14f918. Its release run, signoff-06, is one
-uninterrupted `make signoff` from a fresh clone of that commit: routed with
-no router violation, filled, streamed to GDS, with the hand-off views, the
-whole sign-off run and the project's own scripts (`runs/signoff-06.rst`,
-`runs/release-1.0.rst`).
+**Release candidate 1.1** is commit 8ba7b0b. Its clean rebuild, signoff-09,
+is one uninterrupted `make signoff NUM_CORES=12` from a fresh clone of that
+commit with an empty build folder, 5 h 41 min without a stop or a step by
+hand: routed with no router violation, filled, streamed to GDS, with the
+hand-off views, the whole sign-off run and the project's own scripts
+(`runs/signoff-09.rst`). make exited 0.
 
-**Status: signed off by `signoff`, with one specification target open.**
-On the build of the release run, `signoff run signoff/dorab_lsd.toml
---release` gives `SIGNOFF PASS dorab_lsd: 28 passed`, and `--record` wrote
-the committed `runs/signoff.csv`: setup +9.3 ps at SS and hold +0.9 ps at
-FF in both modes, no pin over a slew or capacitance limit, DRC, LVS, IR,
-power, clocks, equivalence and the rest. The sign-off run inside that
-`make signoff` itself ended FAIL, only because two pending rows (slew and
-capacitance) no longer had a miss under them; they were removed before the
-record and release runs (`runs/release-1.0.rst`). The specification's
-stage-margin target is not met and stays in `signoff/pending`: eight
-chain-table endpoints meet the global route's margin and fail after
-extraction before the ECO (`scripts/stage_margins.tcl`, which `signoff`
-does not run). The project's other scripts pass on the release run: scan
-shift, four-state reset, SLVT share, floorplan and scan rules, and the RC
-table against OpenRCX on the final block.
+**Status: signed off by `signoff` in that run, every specification target
+met, release record not yet made.** The sign-off run inside that `make
+signoff` gives `SIGNOFF PASS dorab_lsd: 29 passed`, lock included, with
+setup +13.4 ps at SS and hold +3.0 ps at FF in both modes, no pin over a
+slew or capacitance limit, DRC, LVS, IR, power, clocks, equivalence and the
+rest. `signoff/pending` is empty. Every own script passes on the same
+build: scan shift, four-state reset, SLVT share, floorplan and scan rules,
+the RC table against OpenRCX, and the stage margins, where no endpoint that
+meets the global route's margin fails after extraction. The hand-off views
+of that build read back within 0.31 ps (`runs/views-04.rst`). The
+`--record` and `--release` runs on that build were not completed: the
+record run, started beside the sign-off run at three threads, was stopped
+with DRC and mutants still running when the working session ended. So
+release 1.1 is not recorded, `runs/signoff.csv` is still release 1.0's, and
+release 1.0 (c14f918, signoff-06, `runs/release-1.0.rst`) stays the
+recorded release.
 
-After the release, 89ab323 keeps clock nets out of the ECO's slew sizing and
-buffering: in the release run two slew buffers went on clock-gate outputs,
-and the next pass repaired the hold that they cost (signoff-06). Its clean
-rebuild, signoff-07, passes every group but the two obsolete pending rows
-with setup +14.0 ps and hold +3.9 ps, and its stage margins miss on 6
-endpoints; no record or release run was made on it.
-
-Main has since changed the flow in two places, and no clean `make signoff`
-of it has been run, so release 1.0 stays the signed-off block. The
-placement stage mirrors cells in a pass of its own, in name order, because
-`optimize_mirroring` gave a different placement on each run of the same
-inputs; two builds are now the same through global route in their DEF,
-their saved routes and every reported figure, and their databases differ
-only in one freed object slot (`runs/repeat-01.rst`). The global-route
-stage adds late clock derates on the chain table's gated clock subtrees,
-fitted to a routed block, to its 1.18 data derate (`runs/fit-01.rst`). A
-block repaired with them and routed meets the stage-margin target: no
-endpoint that meets the global route's margin fails after extraction, and
-setup before the ECO is -46.2 ps against -78.2 ps without them
-(`runs/route-13.rst`). That block was not taken through the ECO and
-sign-off, and no clean `make signoff` of main has been run, so the target
-is met in a run of the flow but not yet in a release. A double-spacing
-rule on the table's loop and gated clock nets did not let the global route
-converge (`runs/route-10.rst`, `runs/route-11.rst`). The hand-off views
-now carry each mode's SDC with its reference pins resolved and hold views
-from the shortest paths (`runs/views-03.rst`).
-
-A rebuild of main for release 1.1 (signoff-08, `runs/signoff-08.rst`) ran
-cleanly from an empty build through the detailed route, with the same
-figures as route-13. Its ECO was stopped once and rerun at 5f67a95, which
-lets the ECO size the driver of a clock net over the slew target (a
-chain-table clock gate drove its subtree at 263 ps). The ECO closed the
-routed block's hold (-43.9 ps at SS, -29.8 ps at FF) to +3.0 ps, with setup
-+9.4 ps at SS, but the second pass's route of the whole block left one net
-with five pins at 253 to 263 ps, over the 250 ps limit. Its sign-off run
-ends `SIGNOFF FAIL` on that slew miss and on hold at FF (-4.0 ps on two
-endpoints from `scan_in[0]`, a path the flow's own timing gave as met).
-That build is therefore not a release, and release 1.1 is not made.
+Since release 1.0 (c14f918, signoff-06) the flow has changed in four ways.
+The placement stage mirrors cells in a pass of its own, in name order,
+because `optimize_mirroring` gave a different placement on each run of the
+same inputs; two builds are the same through global route
+(`runs/repeat-01.rst`), and signoff-09 repeats them figure for figure. The
+global-route stage adds late derates on the chain table's gated clock
+subtrees, fitted to a routed block (`runs/fit-01.rst`), to its 1.18 data
+derate, which took the stage-margin misses from 8 (signoff-06) to 0
+(route-13, signoff-09). The ECO sizes the drivers of clock nets over the
+slew target, sizes every pin over 225 ps in each pass that routes, and reads
+the SDC again on the extracted parasitics so that its port budgets match
+the sign-off's (`runs/signoff-08.rst`). The hand-off views carry each
+mode's SDC with its reference pins resolved, and hold views from the
+shortest paths (`runs/views-03.rst`).
 
 **RTL freeze.** The RTL is frozen at commit 82fd1ff. A later change to
 `rtl/` needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the release run signoff-06 (`make signoff` at commit
-c14f918, see `runs/signoff-06.rst`), unless another run is named.
+Figures come from run signoff-09 (the clean `make signoff` of commit
+8ba7b0b, see `runs/signoff-09.rst`), unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +9.3 ps after the ECO (0 endpoints failing); -57.0 ps routed and extracted before it; +65.9 ps at global route | signoff-06 |
-| hold at SS and FF, 8 ps uncertainty | >= 0 | +0.9 ps at FF, +6.8 ps at SS, +5.6 ps at TT | signoff-06 |
-| slew | Liberty and SDC limits | no pin over at SS, TT or FF (302 pins over 250 ps before the ECO) | signoff-06 |
-| capacitance | Liberty limits | no pin over | signoff-06 |
-| ring clock | 10 ns, asynchronous | met in both modes | signoff-06 |
-| modes | func and shift | both timed at SS, TT and FF | signoff-06 |
-| port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; sdc and clocks checks pass | signoff-06 |
-| throughput | 850 Mpixel/s | 850.3 Mpixel/s (testbench workload) | signoff-06 |
-| size | about 48,000 cells | 49,036 synthesized (ENTRIES 66, with the compare copies), 50,449 placed with scan, 57,024 after the ECO | signoff-06 |
-| SLVT share | at most 35% of cells | 13.4% of the final netlist | signoff-06 |
-| outline | rectangle, 1.6:1, 54% | die 242.688 x 152.280 um (1.594, 36,956.5 um2), core 239.760 x 150.120 um, 54.80% at placement | signoff-06 |
-| pins | pixel stream and ring west, segments east | floorplan check passes | signoff-06 |
-| layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | signoff-06 |
-| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% (10.1 mV; estimate: each SRAM at its Liberty power plus 2 mW) | signoff-06 |
-| RC correlation | placement and global-route R and C within 10% of OpenRCX | every judged layer (M2 to M7) within 3.5% in C and 0.1% in R, signal and clock estimates within 0.2%, on the final block | signoff-06 |
-| stage margins | no endpoint that meets the global route's margin fails after extraction | 0 on route-13, with the fitted gated-clock derates (8 on signoff-06 and 9 on route-12 with the 1.18 data derate alone); not yet in a clean `make signoff` | route-13, fit-01 |
-| hand-off views | read back against the block | every arc within 0.31 ps and every pin capacitance exact at SS, TT and FF; no abstract shape in the M7 bands | views-02 |
-| scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-06 |
-| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-06 |
-| netlist against RTL | proved | proved, every flip-flop under its RTL name | signoff-06 |
-| power | estimate | 52.0 mW at TT on the workload (39.8 mW of it the SRAMs' estimate) | signoff-06 |
+| main clock at SS, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +13.4 ps after the ECO (0 endpoints failing); -46.2 ps routed and extracted before it; +73.7 ps at global route | signoff-09 |
+| hold at SS and FF, 8 ps uncertainty | >= 0 | +3.0 ps at FF, +6.0 ps at SS, +7.3 ps at TT | signoff-09 |
+| slew | Liberty and SDC limits | no pin over at SS, TT or FF (343 pins over 250 ps before the ECO) | signoff-09 |
+| capacitance | Liberty limits | no pin over | signoff-09 |
+| ring clock | 10 ns, asynchronous | met in both modes | signoff-09 |
+| modes | func and shift | both timed at SS, TT and FF | signoff-09 |
+| port budgets | 530 ps pixel in, 590 ps segment out, 4 ns ring | in the SDC against the mean clock arrival; sdc and clocks checks pass | signoff-09 |
+| throughput | 850 Mpixel/s | 850.3 Mpixel/s (testbench workload) | signoff-09 |
+| size | about 48,000 cells | 49,036 synthesized (ENTRIES 66, with the compare copies), 50,449 placed with scan, 56,691 after the ECO | signoff-09 |
+| SLVT share | at most 35% of cells | 12.3% of the final netlist | signoff-09 |
+| outline | rectangle, 1.6:1, 54% | die 242.688 x 152.280 um (1.594, 36,956.5 um2), core 239.760 x 150.120 um, 54.80% at placement | signoff-09 |
+| pins | pixel stream and ring west, segments east | floorplan check passes | signoff-09 |
+| layers | signals M1 to M7, a third of M7 reserved, M8 and M9 power | no signal shape in the 79 bands or on M8 and M9 | signoff-09 |
+| static IR drop | 2% per rail, 2 mW per SRAM | 1.44% (10.1 mV; estimate: each SRAM at its Liberty power plus 2 mW) | signoff-09 |
+| RC correlation | placement and global-route R and C within 10% of OpenRCX | every judged layer (M2 to M7) within 4.5% in C and 0.1% in R, signal and clock estimates within 1.4%, on the final block | signoff-09 |
+| stage margins | no endpoint that meets the global route's margin fails after extraction | 0 endpoints, with the gated-clock derates fitted on route-12 (8 on signoff-06 with the 1.18 data derate alone) | signoff-09, fit-01 |
+| hand-off views | read back against the block | every arc, hold views included, within 0.31 ps and every pin capacitance exact at SS, TT and FF; written SDC gives every port slack to 0.00 ps in plain OpenSTA; no abstract shape in the M7 bands | views-04 |
+| scan | full scan, nine chains | nine chains, 8 x 1,368 or 1,369 on clk and 190 on ring_clk; shift simulation passes | signoff-09 |
+| DRC and LVS | no marker beyond a stock block's | both pass (DRC on 80 of 400 windows, as sign-off samples them) | signoff-09 |
+| netlist against RTL | proved | proved, every flip-flop under its RTL name | signoff-09 |
+| power | estimate | 51.9 mW at TT on the workload (39.8 mW of it the SRAMs' estimate) | signoff-09 |
 
 ## Building
 
