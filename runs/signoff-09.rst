@@ -153,7 +153,7 @@ second clone of 8ba7b0b whose ``build`` is the same folder (so that the
 record it writes does not change the file that the first run's record
 group reads). Every group that it finished passed, up to gatesim at 63
 minutes, but with three threads DRC and mutants were still running at
-20:35, when it was stopped because the working session was ending. No
+20:35, when it was stopped. No
 ``--record`` or ``--release`` run has been completed on this build,
 ``runs/signoff.csv`` is still release 1.0's, and release 1.1 is not
 recorded. Making them needs the build again, since the build folder does

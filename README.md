@@ -35,7 +35,7 @@ meets the global route's margin fails after extraction. The hand-off views
 of that build read back within 0.31 ps (`runs/views-04.rst`). The
 `--record` and `--release` runs on that build were not completed: the
 record run, started beside the sign-off run at three threads, was stopped
-with DRC and mutants still running when the working session ended. So
+with DRC and mutants still running at 20:35. So
 release 1.1 is not recorded, `runs/signoff.csv` is still release 1.0's, and
 release 1.0 (c14f918, signoff-06, `runs/release-1.0.rst`) stays the
 recorded release.
