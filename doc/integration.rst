@@ -7,8 +7,8 @@ abstract, two Liberty views at each of the slow, typical and fast corners,
 the final netlist, SPEF and the SDC of each mode. Figures on this page come
 from run signoff-09, the clean ``make signoff`` of commit 8ba7b0b, unless
 another run is named. The sign-off run passes on it, and so does every
-script of the project's own. Release 1.0 (c14f918) is the last recorded
-release, since the record and release runs of 8ba7b0b are not yet made.
+script of the project's own. Commit 8ba7b0b is release 1.1, recorded on
+that build (runs/release-1.1.rst).
 
 The SRAMs have timing views at TT only, which the block's SDC derates by 10%
 at SS and FF. No port arc passes through an SRAM, so the block's own Liberty

@@ -468,3 +468,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 0 router violations
      - 56,691
      - not recorded
+   * - :doc:`release-1.1`
+     - frozen RTL, commit 8ba7b0b (signoff-09's build)
+     - record and release sign-off runs: SIGNOFF PASS with --record (28 groups) and --release (29 groups), lock included
+     - +13.4
+     - 0
+     - +3.0 (FF)
+     - 0
+     - DRC, LVS and routing pass
+     - 56,691
+     - 54.80% at placement

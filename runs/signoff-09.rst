@@ -153,10 +153,10 @@ second clone of 8ba7b0b whose ``build`` is the same folder (so that the
 record it writes does not change the file that the first run's record
 group reads). Every group that it finished passed, up to gatesim at 63
 minutes, but with three threads DRC and mutants were still running at
-20:35, when it was stopped. No
-``--record`` or ``--release`` run has been completed on this build,
-``runs/signoff.csv`` is still release 1.0's, and release 1.1 is not
-recorded. Making them needs the build again, since the build folder does
-not outlast the machine: a clean ``make signoff`` of 8ba7b0b (or of a later
-commit with the same flow files), then both runs at twelve threads, about
-25 minutes each.
+20:35, when it was stopped, and it wrote no record.
+
+The build folder was kept, and later the same day both runs were made on
+it at twelve threads, in the first clone with nothing changed in it:
+``--record`` from 21:09 to 21:37 (SIGNOFF PASS, 28 groups, the record
+written) and ``--release`` from 21:37 to 22:03 (SIGNOFF PASS, 29 groups).
+runs/release-1.1.rst gives their verdict lines.

@@ -16,29 +16,28 @@ The picture shows the cells of the routed block of run signoff-09 (commit
 8ba7b0b; SRAMs grey, chain-table cells red, other cells blue, M7 bands
 orange).
 
-**Release candidate 1.1** is commit 8ba7b0b. Its clean rebuild, signoff-09,
-is one uninterrupted `make signoff NUM_CORES=12` from a fresh clone of that
-commit with an empty build folder, 5 h 41 min without a stop or a step by
-hand: routed with no router violation, filled, streamed to GDS, with the
-hand-off views, the whole sign-off run and the project's own scripts
-(`runs/signoff-09.rst`). make exited 0.
+**Release 1.1** is commit 8ba7b0b (`runs/release-1.1.rst`). Its clean
+rebuild, signoff-09, is one uninterrupted `make signoff NUM_CORES=12` from a
+fresh clone of that commit with an empty build folder, 5 h 41 min without a
+stop or a step by hand: routed with no router violation, filled, streamed
+to GDS, with the hand-off views, the whole sign-off run and the project's
+own scripts (`runs/signoff-09.rst`). make exited 0. The `--record` and
+`--release` runs were then made on that build in the same clone, with
+nothing changed in it, and `runs/signoff.csv` is the file that the record
+run wrote.
 
-**Status: signed off by `signoff` in that run, every specification target
-met, release record not yet made.** The sign-off run inside that `make
-signoff` gives `SIGNOFF PASS dorab_lsd: 29 passed`, lock included, with
-setup +13.4 ps at SS and hold +3.0 ps at FF in both modes, no pin over a
-slew or capacitance limit, DRC, LVS, IR, power, clocks, equivalence and the
-rest. `signoff/pending` is empty. Every own script passes on the same
-build: scan shift, four-state reset, SLVT share, floorplan and scan rules,
-the RC table against OpenRCX, and the stage margins, where no endpoint that
-meets the global route's margin fails after extraction. The hand-off views
-of that build read back within 0.31 ps (`runs/views-04.rst`). The
-`--record` and `--release` runs on that build were not completed: the
-record run, started beside the sign-off run at three threads, was stopped
-with DRC and mutants still running at 20:35. So
-release 1.1 is not recorded, `runs/signoff.csv` is still release 1.0's, and
-release 1.0 (c14f918, signoff-06, `runs/release-1.0.rst`) stays the
-recorded release.
+**Status: signed off by `signoff`, every specification target met,
+release 1.1 recorded.** The sign-off run inside that `make signoff` gives
+`SIGNOFF PASS dorab_lsd: 29 passed`, lock included, with setup +13.4 ps at
+SS and hold +3.0 ps at FF in both modes, no pin over a slew or capacitance
+limit, DRC, LVS, IR, power, clocks, equivalence and the rest. The
+`--release` run on the same build gives `SIGNOFF PASS dorab_lsd: 29 passed`, its
+record group within 2% of the committed figures. `signoff/pending`
+is empty. Every own script passes on the same build: scan shift,
+four-state reset, SLVT share, floorplan and scan rules, the RC table
+against OpenRCX, and the stage margins, where no endpoint that meets the
+global route's margin fails after extraction. The hand-off views of that
+build read back within 0.31 ps (`runs/views-04.rst`).
 
 Since release 1.0 (c14f918, signoff-06) the flow has changed in four ways.
 The placement stage mirrors cells in a pass of its own, in name order,
