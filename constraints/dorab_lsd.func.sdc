@@ -80,10 +80,14 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # configuration crossing
-# The held settings change only while both handshakes are idle and are
-# copied one clk cycle after the synchronized request rises, so their path
-# and each synchronizer input are bounded to one clk period. The two clocks
-# are asynchronous, so these paths have no hold relation.
+# The held settings are copied one clk cycle after the synchronized request
+# rises, up to four clk periods after the offer. A new offer changes them
+# only while both handshakes are idle, but a ring reset reloads them at any
+# time; with clk at least five times as fast as ring_clk (doc/integration.rst,
+# Clocks and resets) the main domain has copied an offer before a ring_clk
+# edge can change it. Their path and each synchronizer input are bounded to
+# one clk period. The two clocks are asynchronous, so these paths have no
+# hold relation.
 set ring_to_main [get_pins {u_config_cdc.u_request_sync.stage0*/D u_config_cdc.settings_next*/D}]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to $ring_to_main
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_main

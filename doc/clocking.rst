@@ -119,7 +119,10 @@ held settings (75 bits)       ring_clk    clk         held stable while the requ
 ============================  ==========  ==========  ============================================
 
 The held settings are captured by the main domain only in the cycle after its
-synchronized request has risen, and the ring side changes them only when both
-handshakes are idle. Their path is bounded in the constraints to one main
-clock period, so that they settle well within the two-cycle synchronizer
-delay of the request.
+synchronized request has risen, up to four ``clk`` periods after the offer.
+The ring side changes them for a new offer only when both handshakes are
+idle, but a ring reset reloads them at any time. With ``clk`` at least five
+times as fast as ``ring_clk`` (:doc:`integration`, clocks and resets), the
+main domain has copied an offer before a ``ring_clk`` edge can change it.
+Their path is bounded in the constraints to one main clock period, so that
+they settle well within the two-cycle synchronizer delay of the request.

@@ -132,8 +132,11 @@ Rows R1 to R10 come from the first review and S1 to S6 from the second.
    * - S5
      - A second commit during an unfinished handshake is torn or lost.
      - medium
-     - The held set changes only while both handshakes are idle. An earlier
-       commit is deferred and carried out then.
+     - A new offer changes the held set only while both handshakes are
+       idle. An earlier commit is deferred and carried out then. A ring
+       reset reloads the held set at any time; with ``clk`` at least five
+       times as fast as ``ring_clk``, the main domain has copied an offer
+       before a ``ring_clk`` edge can change it.
      - ``settings`` (two commits while ``rst_n`` is held low, the second
        deferred), ``ring_reset``
    * - S6

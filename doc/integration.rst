@@ -36,7 +36,10 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at up to 850 MHz and ``ring_clk`` at up to 100 MHz, and the two
-are asynchronous (:doc:`clocking`). In scan shift both run at 100 MHz. Port
+are asynchronous (:doc:`clocking`). In functional use ``clk`` must run at
+least five times as fast as ``ring_clk``: the main domain copies an offered
+set of settings up to four ``clk`` periods after the offer, and a ring reset
+can reload the held set one ``ring_clk`` period after it. In scan shift both run at 100 MHz. Port
 budgets are measured against the clock edge as it arrives at the block's
 registers, taken as the mean arrival over all registers of that clock
 (macros and clock gates left out). The registers at the ports lie close to

@@ -40,9 +40,10 @@ of the stream's clock at which both valid and ready are high. Once valid is
 high, the sender holds data, valid and the side-band bits until the transfer.
 The block's outputs come from registers. At power-up the valid and ready
 outputs are unknown until the second rising edge of their clock with the
-reset pin low, and low from then on until the reset ends. ``tlast`` and
-``scan_out`` are known from the third edge. Data outputs are not reset and
-are unknown while their valid is low.
+reset pin low, and low from then on until the reset ends. ``scan_out`` is
+known from the third edge. ``tlast`` is low from the third edge until the
+reset ends, and afterwards, like the data, unknown while ``tvalid`` is low.
+Data outputs are not reset and are unknown while their valid is low.
 
 Pixel stream
 ------------
@@ -64,7 +65,8 @@ pixel with ``tuser`` = 0, no frame     Accepted and discarded. The next frame is
 ``tlast`` = 0 at ``x`` = ``W`` - 1     The line ends there. Pixels that follow are discarded
                                        up to and including the next one with ``tlast`` = 1,
                                        unless one of them has ``tuser`` = 1. The frame is
-                                       malformed.
+                                       malformed. On the last line the frame ends there, and
+                                       the pixels that follow are pixels with no frame.
 line ``H`` - 1 complete                The frame ends. Later pixels without ``tuser`` are
                                        discarded.
 ``tuser`` = 1 inside a frame           The frame is cut: a partly received line is filled with
@@ -110,8 +112,8 @@ bits       field       meaning
 31:28      tag         tag of the settings the frame ran under
 27:19                  zero
 18         evicted     a chain was closed early because the table was full
-17         malformed   the frame was cut, filled or trimmed, or pixels before it were
-                       discarded
+17         malformed   the frame was cut, filled or trimmed, or pixels with no frame
+                       were discarded before it
 16         abort       an abort trailer (all other fields zero)
 15:0                   zero
 =========  ==========  ================================================================
@@ -147,6 +149,9 @@ read-only or unused addresses are ignored, and unused addresses read as zero.
 The block takes one byte per ``ring_clk`` cycle and sends one per cycle while
 ``ring_out_ready`` is high. Byte framing starts with the first byte after the
 ring domain leaves reset, so the upstream node must start a packet there.
+The block passes each byte on as it arrives, so a ring reset can cut a packet
+that has partly left on ``ring_out``, and the downstream node must be reset
+with this one.
 
 Registers
 ---------
@@ -183,17 +188,21 @@ Settings
 
 Writing 1 to CONTROL bit 0 asks for a commit. The commit copies the staged
 registers into the held set, increments the tag (modulo 16) and offers the
-held set to the main domain. The main domain copies the held set into its
+held set to the main domain. A commit that is not deferred is carried out
+before the next packet's data byte is handled, so a STATUS read in that
+packet shows its TAG. The main domain copies the held set into its
 pending set as soon as it sees the offer and acknowledges at once. The commit
 is complete when the acknowledge has been seen and has fallen again.
 
 While a commit or reload is in progress, STATUS.BUSY is 1. BUSY is also 1
 while the ring side waits for an acknowledge left high by a ring reset to
 fall, and during the reload that follows every main-domain reset, power-up
-included. A reload offers the held set again with its tag unchanged. A commit that is
-asked for while BUSY is 1 is deferred (STATUS.DEFERRED is 1) and carried out
-when the handshake in progress has ended, with the staged values as they are
-then. Several commits asked for in that time make one. The ring is never
+included. For the reload, BUSY rises at most one ``clk`` and four ``ring_clk``
+cycles after both domains are out of reset, and falls after
+``s_axis_pix_tready`` has risen. A reload offers the held set again with its
+tag unchanged. A commit that is asked for while BUSY is 1 is deferred
+(STATUS.DEFERRED is 1) and carried out when the handshake in progress has
+ended, with the staged values as they are then. Several commits asked for in that time make one. The ring is never
 stalled by a commit. Software that needs exactly one set per commit waits for
 BUSY = 0 before writing the next set.
 

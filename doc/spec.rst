@@ -66,8 +66,9 @@ Magnitude and class
 The magnitude is ``m = |gx| + |gy|`` (11 bits, at most 2040).
 
 The class is the gradient direction folded into 0 to 180 degrees and cut into
-eight sectors of 22.5 degrees, sector ``k`` centred on ``k * 22.5`` degrees
-(the y axis points down, so class 2 is a gradient towards the lower right).
+eight sectors of about 22.5 degrees by the four tests below, which define the
+class (the y axis points down, so class 2 is a gradient towards the lower
+right).
 With ``ax = |gx|`` and ``ay = |gy|`` the sector within the quadrant, ``q``,
 comes from four shift-and-add tangent tests on the boundaries at 11.25,
 33.75, 56.25 and 78.75 degrees:
@@ -263,15 +264,16 @@ reports too little room (two in the input queue, one still taken because
 produce at most 12 tokens: nine runs, one end-of-line, one end-of-frame and
 one start-of-frame token. The run queue holds 32 tokens and drops its room
 signal while fewer than 13 words are free, one more than that bound because
-the signal is registered. The 19 words above the threshold absorb the closes
-that a line causes before the input is held.
+the signal is registered. The input is therefore held while the back end is
+more than 19 tokens behind.
 
 The chain table takes one token per cycle and one cycle for each close,
 evictions included. The merge stage takes two cycles for a segment that it
-keeps and one for a segment that it drops. A frame is therefore taken at one
-pixel per clock while tokens and closes together stay below one per pixel on
-average and kept segments below one per two pixels, which holds for every
-frame of the testbench's workload.
+keeps and one for a segment that it drops. Where many chains end on one
+line, their closes and kept segments can leave the back end more than 19
+tokens behind, and the input is held, even while tokens and closes together
+stay below one per pixel on average and kept segments below one per two
+pixels. Content such as a checkerboard of small squares causes that.
 
 The compare fields of the token (the run's bounds, its class mask and the
 token kind) are held in one register for each group of eight entries, nine in

@@ -39,4 +39,4 @@ reason = "four-phase commit handshake and the reload level, each through a two-f
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_cdc.held", "u_config_cdc.held_tag"]
-reason = "held settings change only while both handshakes are idle and are taken through a clock gate enabled from the synchronized request"
+reason = "held settings are copied through a clock gate enabled from the synchronized request, up to four clk periods after the offer; a new offer changes them only while both handshakes are idle and a ring reset can reload them one ring_clk period after an offer, so with clk at least five times as fast as ring_clk the main domain has copied an offer before a ring_clk edge can change it"
