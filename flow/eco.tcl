@@ -1,8 +1,11 @@
-set flow_corners {slow fast}
+# Hold is judged at SS, TT and FF, as the sign-off judges it, so the ECO
+# times all three corners: TT hold is not bounded by SS and FF, and with
+# only those two loaded the ECO can leave a TT miss that it never sees.
+set flow_corners {slow fast typical}
 source flow/setup.tcl
 
 # The ECO runs three times. Passes 1 and 2 repair with new and resized
-# cells and route the nets that these change: pass 1 starts from the routed
+# cells and route the whole block again: pass 1 starts from the routed
 # block (6_route) and writes 6_eco1, pass 2 starts from that and writes
 # 6_eco2.
 # Pass 3 starts from 6_eco2 and writes 6_eco. It swaps threshold voltages
@@ -107,9 +110,12 @@ proc measure_port_budgets {} {
 }
 measure_port_budgets
 
+proc hold_worst {} {
+    return [expr {min([slack slow min], [slack fast min], [slack typical min])}]
+}
 proc state {label} {
-    set line [format "%s: setup WNS %.1f ps at slow, hold WNS %.1f ps (slow %.1f, fast %.1f), %d slew and %d capacitance violations" $label \
-        [slack slow max] [expr {min([slack slow min], [slack fast min])}] [slack slow min] [slack fast min] \
+    set line [format "%s: setup WNS %.1f ps at slow, hold WNS %.1f ps (slow %.1f, fast %.1f, typical %.1f), %d slew and %d capacitance violations" $label \
+        [slack slow max] [hold_worst] [slack slow min] [slack fast min] [slack typical min] \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     puts $line
     return $line
@@ -127,14 +133,14 @@ proc over_limits {transition} {
     return $count
 }
 proc hold_fails {} {
-    return [expr {[slack slow min] < 0.0 || [slack fast min] < 0.0}]
+    return [expr {[hold_worst] < 0.0}]
 }
 # Pass 3 repairs with new cells and routes only when pass 2's route left a
 # limit or hold unmet, which no later pass would see otherwise: on
 # signoff-08 pass 2's route left five pins at 253 to 263 ps and pass 3,
 # swaps only, kept them.
 set physical_pass [expr {$eco_pass < 3 || [over_limits 250] > 0 || [hold_fails]}]
-if {[slack slow max] >= 0.0 && [slack slow min] >= 0.0 && [slack fast min] >= 0.0
+if {[slack slow max] >= 0.0 && [hold_worst] >= 0.0
         && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
     puts $report "nothing to fix, $eco_out.odb is a copy of $eco_in.odb"
     close $report
@@ -169,36 +175,6 @@ set connections {}
 foreach net [$block getNets] {
     dict set connections [$net getName] [pins_of $net]
 }
-# A net's wires as a sorted list of its segments and vias, so that a net
-# that the router writes back unchanged compares equal.
-proc wire_shapes {net} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return ""
-    }
-    set shapes {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [$piece cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                set layer [$via getName]
-            } else {
-                set layer [[$shape getTechLayer] getName]
-            }
-            lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
-        }
-    }
-    return [join [lsort -unique $shapes] ";"]
-}
-
 # setup by threshold-voltage swap
 # The LVT and SLVT cells of the kit have the same outline and the same pin
 # shapes and differ only in their threshold-voltage layers, so swapping a
@@ -207,7 +183,7 @@ proc wire_shapes {net} {
 # that fails setup at the slow corner and swaps the LVT cells of its data
 # path to SLVT, worst paths first, while the SLVT share stays under 30% of
 # the cells (the specification allows 35%). A swapped cell that shows up on
-# a path failing hold at either corner, beyond the hold slack before the
+# a path failing hold at any of the three corners, beyond the hold slack before the
 # ECO, goes back to LVT and is not swapped again.
 set cell_count 0
 set slvt_count 0
@@ -280,7 +256,7 @@ proc swap_vt {db_inst to} {
 # margin for the route; pass 3, when it only swaps, works on the
 # last extraction, which stays exact, to 0 ps.
 set setup_margin [expr {$physical_pass ? 5.0 : 0.0}]
-set hold_floor [expr {min(0.0, [slack slow min], [slack fast min])}]
+set hold_floor [expr {min(0.0, [hold_worst])}]
 set swapped {}
 set frozen {}
 for {set pass 1} {$pass <= 30} {incr pass} {
@@ -303,7 +279,7 @@ for {set pass 1} {$pass <= 30} {incr pass} {
         }
     }
     set reverted 0
-    foreach corner {slow fast} {
+    foreach corner $flow_corners {
         foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$hold_floor - 0.01}] -group_path_count 100000 -endpoint_path_count 1] {
             foreach db_inst [data_cells $path_end] {
                 set name [$db_inst getName]
@@ -710,14 +686,22 @@ if {$physical} {
     check_placement -verbose
     global_route -end_incremental -resistance_aware -congestion_report_file $report_dir/${tag}_congestion.rpt
 
-    # wires of changed nets
-    # A net loses its wires when a pin was added to it or taken from it, or
-    # when one of its cells is new, resized or moved. Every other net keeps
-    # its wires, and the detailed router routes the changed nets among them.
-    # The incremental global route has already removed the wires of the
-    # nets that it routed again.
+    # wires
+    # Every signal wire is removed and the whole block is routed again from
+    # the global route's guides, as in the routing stage. The guides of
+    # nets that the edits did not touch are those that the routing stage
+    # followed. Routes of the whole block converged in 7 to 9 router passes
+    # in every ECO pass from signoff-06 to signoff-09. Routes in place,
+    # among the kept wires of unchanged nets, stopped with DRT-1231 on a
+    # pin beside the edits (eco-01, signoff-05) and then stayed at 152 to
+    # 3,305 violations for 30 passes (signoff-05), and a second detailed
+    # route in the session of one that had not converged stays stuck even
+    # on a fresh route of every net (eco-07), so a failed route cannot be
+    # retried in the same session. A net counts as changed when a pin was
+    # added to it or taken from it, or when one of its cells is new,
+    # resized or moved; the changed nets are listed for the record.
     set changed_nets {}
-    set kept_wires {}
+    set unrouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
             continue
@@ -736,21 +720,20 @@ if {$physical} {
         }
         if {$changed} {
             lappend changed_nets $name
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        } elseif {[$net getWire] ne "NULL"} {
-            dict set kept_wires $name [wire_shapes $net]
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
         }
     }
-    set channel [open $report_dir/${tag}_rerouted_nets.rpt w]
+    set channel [open $report_dir/${tag}_changed_nets.rpt w]
     puts $channel [join [lsort $changed_nets] "\n"]
     close $channel
-    puts $report "wires removed from [llength $changed_nets] nets on new, resized or moved cells or with changed pins, kept on [dict size $kept_wires] nets"
+    puts $report "nets with changed pins or on new, resized or moved cells [llength $changed_nets]; wires removed from $unrouted nets for the route of the whole block"
     flush $report
     write_db $flow_dir/${tag}_placed.odb
 
-    # detailed route of the changed nets
+    # detailed route of the whole block
     set route_start [clock seconds]
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/${tag}_drc.rpt -drc_report_iter_step 5 -verbose 1 -droute_end_iter 30} message]
@@ -763,18 +746,17 @@ if {$physical} {
         }
     }
     if {$failed} {
-        set violations -1
-        set reason "the detailed route stopped after [llength $counts] passes: $message"
+        set reason "the detailed route stopped after [llength $counts] passes ([join $counts " "]): $message"
     } else {
-        set violations [detailed_route_num_drvs]
         puts $report [format "detailed route: %d passes, violations %s, %.1f min" [llength $counts] [join $counts " "] $route_minutes]
         set reason ""
-        if {$violations != 0} {
-            set reason "the router left $violations violations (see ${tag}_drc.rpt)"
+        if {[detailed_route_num_drvs] != 0} {
+            set reason "the router left [detailed_route_num_drvs] violations (see ${tag}_drc.rpt)"
         } elseif {![design_is_routed]} {
             set reason "nets are left unrouted"
         }
     }
+    flush $report
 
     # A pass keeps its new cells only when the router finishes without
     # violations and every net is routed. Otherwise the swapped database,
@@ -785,18 +767,6 @@ if {$physical} {
         file copy -force $flow_dir/${tag}_swap.odb $flow_dir/$eco_out.odb
         file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
     } else {
-        # nets that the router changed beyond the removed ones
-        set moved_nets {}
-        dict for {name shapes} $kept_wires {
-            if {[wire_shapes [$block findNet $name]] ne $shapes} {
-                lappend moved_nets $name
-            }
-        }
-        set channel [open $report_dir/${tag}_moved_nets.rpt w]
-        puts $channel [join $moved_nets "\n"]
-        close $channel
-        puts $report "kept nets whose wires the router changed: [llength $moved_nets] (see ${tag}_moved_nets.rpt)"
-
         set antenna_nets [check_antennas -report_file $report_dir/${tag}_antenna.rpt]
         # fill back
         # As in the final stage, each fill cell is taken in every threshold
