@@ -538,3 +538,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 0 router violations
      - 56,224 (tree stage)
      - 55.00% at placement
+   * - :doc:`eco-07`
+     - none (the flow's gcd example on asap7)
+     - two detailed routes in one session: after a route left 9 violations, a fresh route of every net in the same session stayed at 9 for 30 passes; a new session routed the same database clean in 4
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 9 left in the same session, 0 in a new one
+     - gcd
+     - not recorded
