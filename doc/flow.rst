@@ -395,8 +395,8 @@ ECO stage
 ---------
 
 The ECO stage runs three times. Pass 1 reads the routed block with its
-extracted parasitics at SS and FF, repairs setup, hold, slew and capacitance,
-routes the nets that its edits changed and writes ``6_eco1``. Pass 2 does the same on pass
+extracted parasitics at SS, TT and FF, repairs setup, hold, slew and
+capacitance, routes the whole block again and writes ``6_eco1``. Pass 2 does the same on pass
 1's result and extraction and writes ``6_eco2``. Pass 3 swaps threshold
 voltages for setup on pass 2's extraction and writes ``6_eco``; it changes no
 wire, unless pass 2's route left a pin over the slew or capacitance limit or
@@ -442,8 +442,7 @@ A pass works in this order:
    sized nothing, and the far loads of net ``_20251_`` (a BUFx3 driving
    ten loads over 70 um) went from 234.6 to 244.2 ps on pass 1's
    extraction to 253.4 to 263.1 ps on pass 2's: a route of the whole block
-   moves nets that the pass did not touch, and a route in place can still
-   move kept nets beside the changes.
+   moves nets that the pass did not touch.
 3. Setup by sizing (every pass that routes). A path within the setup margin that
    has no LVT cell left is sized: on the worst path to each such endpoint
    the data-path cell with the longest delay that has a larger size of its
@@ -452,7 +451,10 @@ A pass works in this order:
    three cells are tried per endpoint and eight rounds are run. The nets
    keep their extracted wires, so this timing is exact until the route.
 4. Hold (every pass that routes), by the resizer with new cells and a 5 ps
-   margin; endpoints that it leaves get a delay buffer of their own.
+   margin, at SS, TT and FF; endpoints that it leaves get a delay buffer of
+   their own. The sign-off judges hold at all three corners, and TT hold is
+   not bounded by the other two: the ECO timed only SS and FF up to
+   930f1af.
 
 A pass that routes swaps and sizes to a setup margin of 5 ps, which the
 route after it may take; pass 3, when it only swaps, swaps to 0 ps on the
@@ -475,8 +477,8 @@ hold at FF). The routing stage's own summary line still reads the SDC
 before the parasitics only, so its hold figures on port paths keep this
 offset; the ECO does not use them.
 
-Routing in place
-~~~~~~~~~~~~~~~~
+Route after the edits
+~~~~~~~~~~~~~~~~~~~~~
 
 Unchanged cells (same outline and place; a threshold-voltage swap counts as
 unchanged) are locked during placement, so that only new and resized cells
@@ -484,61 +486,32 @@ move. The incremental global route takes the global-route stage's layer
 adjustments and resistance-aware layer assignment, so that the nets of new
 and resized cells get guides of the same kind as the rest.
 
-A net then loses its wires only when a pin was added to it or taken from
-it, or when one of its cells is new, resized or moved. The incremental
-global route removes the wires of the nets that it routes again, and the
-pass removes those of the rest. Every other net keeps its wires, so its
-parasitics stay those of the last route apart from the coupling to new
-wires beside it. The detailed router runs on this block
-with the same options as the routing stage and at most 30 passes. Its first
-three passes route the nets without wires among the kept ones and rip up no
-kept wire. The first two visit the whole die, so they take about as long as
-the passes of a full route. From the fourth pass on the router works only
-where violations remain, and it may then move kept wires beside the changes.
-
-The pass writes the nets whose wires it removed to
-``reports/6_ecoN_rerouted_nets.rpt`` and the kept nets that the router
-changed to ``reports/6_ecoN_moved_nets.rpt``. A kept net counts as changed
-when its sorted list of wire segments and vias differs after the route.
-``reports/6_eco.rpt`` gives both counts, the violations after each router
-pass, and the time of the route and of the pass. A pass keeps its new cells
-only when the router finishes without violations and every net is routed.
-Otherwise its swapped database, with its input's SPEF, is its result, and
-the report gives the reason: the router's error, the violations left, or
-unrouted nets. The block is extracted after each route, and the next pass
-works on that extraction.
-
-On signoff-09's routed block the ECO took the results below (eco-05, eight
-threads, against signoff-09's own ECO at twelve threads, which removed
-every signal wire in each routed pass). Setup is the worst slack at SS and
-hold the worst slack at SS and at FF, after each pass's route and
+The pass then removes every signal wire and routes the whole block again
+from the global route's guides, with the same options as the routing stage
+and at most 30 router passes. The guides of the nets that the edits did
+not touch are those that the routing stage followed. The nets with a pin
+added or taken away, or on a new, resized or moved cell, are written to
+``reports/6_ecoN_changed_nets.rpt``. ``reports/6_eco.rpt`` gives their
+count, the violations after each router pass, and the time of the route
+and of the pass. A pass keeps its new cells only when the router finishes
+without violations and every net is routed. Otherwise its swapped
+database, with its input's SPEF, is its result, and the report gives the
+reason: the router's error, the violations left, or unrouted nets. The
+block is extracted after each route, and the next pass works on that
 extraction.
 
-==============================  =====================  =====================
-figure                          eco-05                 signoff-09
-==============================  =====================  =====================
-pass 1: nets rerouted           967                    55,952 (969 changed)
-pass 1: kept nets moved         272                    not kept
-pass 1: router passes           7 (8,489 to 0)         7 (21,549 to 0)
-pass 1: pass time               73 min                 73 min
-pass 1: setup, hold SS / FF     +2.0, +6.4 / -0.5 ps   +8.2, +10.1 / -0.9 ps
-pass 2: nets rerouted           92                     56,843 (102 changed)
-pass 2: kept nets moved         70                     not kept
-pass 2: router passes           7 (1,439 to 0)         7 (21,372 to 0)
-pass 2: pass time               55 min                 64 min
-pass 2: setup, hold SS / FF     +7.6, +10.6 / +5.0 ps  +13.4, +6.0 / +3.0 ps
-pass 3                          nothing to fix, 3 min  nothing to fix, 4 min
-ECO, all passes                 2 h 12 min             2 h 21 min
-==============================  =====================  =====================
-
-No pin is over the slew or capacitance limit after either pass. The route
-of the changed nets costs about half the processor time of a full route
-(5 h 6 min against 9 h 29 min in pass 1), but its first two passes sweep
-the whole die, so the time of a pass hardly falls. The route moved setup
-by -5.0 ps in pass 1 and +0.9 ps in pass 2 against the timing just before
-it, where signoff-09's full routes moved it by +1.2 and +3.3 ps. The final
-setup is therefore 5.8 ps below signoff-09's, and hold at FF is 2.0 ps
-above it. Both meet the constraints.
+From 4759cb9 to 930f1af a pass routed in place: it removed only the wires
+of the changed nets and routed them among the kept wires of the rest. On
+signoff-09's block that took about as long as a route of the whole block
+(eco-05: 2 h 12 min for the ECO at eight threads against 2 h 21 min at
+twelve) and left setup 5.8 ps lower. A route in place that fails cannot be
+retried in its own session: a second detailed route after one that ended
+with violations stays stuck even when every wire has been removed, while a
+new session routes the same database clean (eco-07). Routes in place have
+failed on this block before (DRT-1231 in eco-01, 3,017 violations left
+after it in signoff-05's first attempt), and a pass that failed kept none
+of its new cells. Routes of the whole block converged in 7 to 9 router
+passes in every ECO pass from signoff-06 to signoff-09.
 
 Spare cells and fill
 ~~~~~~~~~~~~~~~~~~~~
@@ -562,9 +535,9 @@ clean route, and every row filled again from end to end.
 DRT-1231
 ~~~~~~~~
 
-From 8567dcd to 8ba7b0b every pass that routed removed every signal wire
-and routed the block again, because routed in place the router had stopped
-with DRT-1231 (a pin without an access point) on the scan-enable pin of a
+From 8567dcd to 8ba7b0b, and again from 2c54d5a, every pass that routes
+removes every signal wire and routes the block again. Routed in place, the
+router had stopped with DRT-1231 (a pin without an access point) on the scan-enable pin of a
 chain-table flip-flop, in eco-01 and in each of signoff-05's three attempts.
 On signoff-09's block three routes in place (eco-05's two passes and
 eco-06) finished without it, and the two flip-flops named then had neither
@@ -580,12 +553,12 @@ later passes repair. The router raises DRT-1231 when a routing window takes
 in a pin of a net that it routes and none of the pin's access points lies
 inside the window. Should it stop a pass, the route is ended, the pass
 falls back to its swapped database, and the report gives the router's
-message.
+message; the route is not retried in the same session (eco-07).
 
 The incremental global route removes the detailed wires of every net that
 it routes again (eco-05). If the OpenROAD build of signoff-05 did the same,
 the passes of d657ebb and 57df143, which were meant to keep the wires of
-changed nets, kept no more wires than the present ones do.
+changed nets, kept no more wires than the passes of 4759cb9 to 930f1af.
 
 Earlier repairs
 ~~~~~~~~~~~~~~~
