@@ -453,8 +453,7 @@ A pass works in this order:
 4. Hold (every pass that routes), by the resizer with new cells and a 5 ps
    margin, at SS, TT and FF; endpoints that it leaves get a delay buffer of
    their own. The sign-off judges hold at all three corners, and TT hold is
-   not bounded by the other two: the ECO timed only SS and FF up to
-   930f1af.
+   not bounded by the other two.
 
 A pass that routes swaps and sizes to a setup margin of 5 ps, which the
 route after it may take; pass 3, when it only swaps, swaps to 0 ps on the
@@ -500,18 +499,17 @@ reason: the router's error, the violations left, or unrouted nets. The
 block is extracted after each route, and the next pass works on that
 extraction.
 
-From 4759cb9 to 930f1af a pass routed in place: it removed only the wires
-of the changed nets and routed them among the kept wires of the rest. On
-signoff-09's block that took about as long as a route of the whole block
-(eco-05: 2 h 12 min for the ECO at eight threads against 2 h 21 min at
-twelve) and left setup 5.8 ps lower. A route in place that fails cannot be
+The whole block is routed, not only the changed nets among the kept wires
+of the rest, for three reasons. Routes of the whole block converged in 7
+to 9 router passes in every ECO pass from signoff-06 to signoff-09. Routes
+in place have stopped with DRT-1231 on this block (eco-01) and stayed at
+3,017 violations after it (signoff-05), and a failed route cannot be
 retried in its own session: a second detailed route after one that ended
 with violations stays stuck even when every wire has been removed, while a
-new session routes the same database clean (eco-07). Routes in place have
-failed on this block before (DRT-1231 in eco-01, 3,017 violations left
-after it in signoff-05's first attempt), and a pass that failed kept none
-of its new cells. Routes of the whole block converged in 7 to 9 router
-passes in every ECO pass from signoff-06 to signoff-09.
+new session routes the same database clean (eco-07). And a route in place
+saves no time: on signoff-09's block it took about as long (eco-05: 2 h
+12 min for the ECO at eight threads against 2 h 21 min at twelve) and left
+setup 5.8 ps lower.
 
 Spare cells and fill
 ~~~~~~~~~~~~~~~~~~~~

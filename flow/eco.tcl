@@ -692,14 +692,13 @@ if {$physical} {
     # nets that the edits did not touch are those that the routing stage
     # followed. Routes of the whole block converged in 7 to 9 router passes
     # in every ECO pass from signoff-06 to signoff-09. Routes in place,
-    # among the kept wires of unchanged nets, stopped with DRT-1231 on a
-    # pin beside the edits (eco-01, signoff-05) and then stayed at 152 to
-    # 3,305 violations for 30 passes (signoff-05), and a second detailed
-    # route in the session of one that had not converged stays stuck even
-    # on a fresh route of every net (eco-07), so a failed route cannot be
-    # retried in the same session. A net counts as changed when a pin was
-    # added to it or taken from it, or when one of its cells is new,
-    # resized or moved; the changed nets are listed for the record.
+    # among the kept wires of unchanged nets, have stopped with DRT-1231
+    # on a pin beside the edits (eco-01, signoff-05), and a failed route
+    # cannot be retried in the same session: a second detailed route there
+    # stays stuck even on a fresh route of every net (eco-07). A net counts
+    # as changed when a pin was added to it or taken from it, or when one
+    # of its cells is new, resized or moved; the changed nets are listed
+    # for the record.
     set changed_nets {}
     set unrouted 0
     foreach net [$block getNets] {
