@@ -75,14 +75,58 @@ proc check_spares {before} {
     }
 }
 set spares [spare_state]
-if {[dict size $spares]} {
-    set spare_cells [get_cells spare_*]
-    set_dont_touch $spare_cells
-    set spare_nets [get_nets -quiet -of_objects $spare_cells]
-    if {[llength $spare_nets]} {
-        set_dont_touch $spare_nets
+# The resizer's dont_touch is kept in the database. The pass marks every
+# spare cell and spare net dont_touch for its own edits, and each database
+# that it writes carries the flags that they had when the pass began: the
+# gates and ties dont_touch, the flops and the tie nets not, so that a
+# change can rewire a flop (doc/floorplan.rst, Spare cells).
+set spare_flags {}
+foreach inst [$block getInsts] {
+    if {[is_spare $inst]} {
+        dict set spare_flags inst [$inst getName] [$inst isDoNotTouch]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set spare_flags net [$net getName] [$net isDoNotTouch]
+            }
+        }
     }
 }
+proc protect_spares {} {
+    global spares
+    if {[dict size $spares]} {
+        set spare_cells [get_cells spare_*]
+        set_dont_touch $spare_cells
+        set spare_nets [get_nets -quiet -of_objects $spare_cells]
+        if {[llength $spare_nets]} {
+            set_dont_touch $spare_nets
+        }
+    }
+}
+proc write_block {file} {
+    global block spare_flags
+    if {[dict exists $spare_flags inst]} {
+        dict for {name flag} [dict get $spare_flags inst] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: spare cell $name was removed"
+            }
+            $inst setDoNotTouch $flag
+        }
+    }
+    if {[dict exists $spare_flags net]} {
+        dict for {name flag} [dict get $spare_flags net] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "eco: spare net $name was removed"
+            }
+            $net setDoNotTouch $flag
+        }
+    }
+    write_db $file
+    protect_spares
+}
+protect_spares
 
 proc slack {corner side} {
     return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
@@ -302,7 +346,7 @@ for {set pass 1} {$pass <= 30} {incr pass} {
 }
 puts $report [state "after the swap"]
 set setup_swap [slack slow max]
-write_db $flow_dir/${tag}_swap.odb
+write_block $flow_dir/${tag}_swap.odb
 
 # hold, slew and capacitance repair
 # Hold is repaired with new cells, on the extracted parasitics of the
@@ -730,7 +774,7 @@ if {$physical} {
     close $channel
     puts $report "nets with changed pins or on new, resized or moved cells [llength $changed_nets]; wires removed from $unrouted nets for the route of the whole block"
     flush $report
-    write_db $flow_dir/${tag}_placed.odb
+    write_block $flow_dir/${tag}_placed.odb
 
     # detailed route of the whole block
     set route_start [clock seconds]
@@ -761,7 +805,7 @@ if {$physical} {
     # violations and every net is routed. Otherwise the swapped database,
     # whose wires are the pass's input, stands as the pass's result.
     if {$reason ne ""} {
-        write_db $flow_dir/${tag}_routed.odb
+        write_block $flow_dir/${tag}_routed.odb
         puts $report "$reason: $eco_out.odb is the swapped database ${tag}_swap.odb with the SPEF of $eco_in"
         file copy -force $flow_dir/${tag}_swap.odb $flow_dir/$eco_out.odb
         file copy -force $flow_dir/$eco_in.spef $flow_dir/$eco_out.spef
@@ -792,7 +836,7 @@ if {$physical} {
             global_connect
         }
         check_spares $spares
-        write_db $flow_dir/${tag}_routed.odb
+        write_block $flow_dir/${tag}_routed.odb
 
         # state after the pass
         # Extraction drops the router's patches from the database in
