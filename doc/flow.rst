@@ -518,8 +518,12 @@ Spare cells (instances named ``spare_*``) stay exactly as placed. The
 resizer is told not to touch them or their nets, the swaps and sizing skip
 them, placement keeps them locked, and a pass stops with an error when a
 spare cell is missing or its master, place or orientation has changed
-(seen to fail on a scratch block in eco-05). Release 1.1's block has no
-spare cells.
+(seen to fail on a scratch block in eco-05). The resizer keeps its
+dont_touch flag in the database, so each database that a pass writes
+carries the flags that the spare cells and their tie nets had when the
+pass began: the gates and ties dont_touch, the flops and the tie nets not
+(doc/floorplan.rst), which ``make check-floorplan`` holds the final block
+to. Release 1.1's block has no spare cells.
 
 The final stage inserts fill after the ECO, so the routed block has none.
 A pass that routes and finds fill or decap cells (class CORE SPACER) in its
