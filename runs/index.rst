@@ -548,3 +548,13 @@ is taken with ideal clocks and placement-estimated wires.
      - 9 left in the same session, 0 in a new one
      - gcd
      - not recorded
+   * - :doc:`signoff-10`
+     - frozen RTL, ``make signoff`` of the release 1.2 flow (stages to the route of 930f1af, ECO and later of acea8ca)
+     - final block, views, sign-off run: SIGNOFF PASS (29 groups), every own script passes, stage margins 0 endpoints
+     - +2.8 final (-34.4 routed)
+     - 0.0
+     - +4.4 (FF, final)
+     - 0
+     - 0 router violations; 848 router markers after fill
+     - 57,361
+     - 55.03% at placement

@@ -55,19 +55,22 @@ mode's SDC with its reference pins resolved, and hold views from the
 shortest paths (`runs/views-03.rst`).
 
 **Toward release 1.2.** The main branch after release 1.1 changes the flow
-in four ways, none of which has yet been through a clean `make signoff`, so
-the figures below remain those of release 1.1. Placement adds 33 islands of
-spare cells (627 cells with their ties) for changes after tape-out
-(`doc/floorplan.rst`, `runs/spare-02.rst`). The tree stage moves the chain
-table's clock gates to their registers before the tree is built
-(`doc/clocking.rst`, `runs/cts-03.rst`), and the global route keeps a
-double-spacing rule on the six clock trunk nets. The ECO reroutes only the
-nets whose pins it changed or moved (`runs/eco-05.rst`). The first routed
-block of this flow (`runs/cts-04.rst`) routes clean and meets the
-stage-margin target, and its gated-to-free clock gap after extraction falls
-from 47.3 to 31.6 ps, still 19.3 ps above the tree stage's figure against
-an aim of 10 ps; it also fails setup before the ECO on 1,004 chain-table
-endpoints (-16.9 ns TNS against -1.2 ns), for a cause not yet traced. To build release 1.1 as signed off,
+as follows. Placement adds 33 islands of spare cells (627 cells with
+their ties) for changes after tape-out (`doc/floorplan.rst`,
+`runs/spare-02.rst`). The tree stage moves the chain table's clock gates to
+their registers before the tree is built (`doc/clocking.rst`,
+`runs/cts-03.rst`), and the global route keeps a double-spacing rule on the
+six clock trunk nets. The ECO times hold at SS, TT and FF, keeps the spare
+cells' dont_touch flags as placement set them, and routes the whole block
+again after its edits, as in release 1.1 (`doc/flow.rst`,
+`runs/eco-07.rst`). The first `make signoff` of this flow
+(`runs/signoff-10.rst`) gives `SIGNOFF PASS dorab_lsd: 29 passed` with
+setup +2.8 ps at SS and hold +4.4 ps at FF, and every own script passes;
+its gated-to-free clock gap after extraction is 26.2 ps, 13.8 ps over the
+tree stage's figure against an aim of 10 ps. It
+ran in a clone moved from 930f1af to acea8ca between stages, not as one
+clean run of one commit, and release 1.2 is not recorded, so the figures
+below remain those of release 1.1. To build release 1.1 as signed off,
 check out commit 8ba7b0b and run `make signoff` there; the main branch
 builds the new flow with the same commands.
 
