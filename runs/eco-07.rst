@@ -82,7 +82,8 @@ beside SS and FF, since sign-off judges all three.
 Not run
 -------
 
-The ECO of 930f1af was not run on that commit's routed block here, so
-whether its routes in place failed there is inferred from the sign-off
-figures of that build (slew misses of the size of a routed block before
-any repair, hold and setup a few ps short), not seen in its log.
+The ECO of 930f1af was not run on that commit's routed block here, and its
+logs were not read. signoff-10 shows what it most likely did: pass 1's
+swapped database on that block gives the failing build's sign-off figures
+to the last digit (360 slew pins, setup -6.2 ps, hold -0.3 ps at SS and
+-5.7 ps at TT), which is what a pass keeps when its route fails.
